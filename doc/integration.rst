@@ -1,0 +1,147 @@
+===============================
+Sestri-BF integration notes
+===============================
+
+Sestri-BF is delivered as one hard block, ``sestri_bf``, with its data
+flowing from the ADC lanes on the west edge to the output stream on the east
+edge. Its outline is a 1.25:1 rectangle that is fixed at RTL freeze, and the
+abstract gives the final size and pin positions. These notes cover what the
+chip must provide around it.
+
+The hand-off holds the GDS, the LEF abstract, a Liberty timing model at the
+long-life corners, the netlist, the SPEF, the constraints of both modes and
+the long-life set-up script.
+
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the block's registers. The
+timing model carries the block's clock insertion delays, so include them
+when you balance the chip's clocks to the block's clock pins. Every input
+is timed as driven by ``sg13g2_buf_4`` and every output as loaded with
+30 fF. Drive the inputs at least that strongly and keep the output loads
+within that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 10 14 36
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget
+     - What the chip must meet
+   * - ``adc_valid``, ``adc_tag``, ``adc_data``
+     - west
+     - adc_clk
+     - input 11 ns
+     - stable at the port from 11 ns after an adc_clk edge until that edge
+       of the next cycle
+   * - ``out_data``, ``out_valid``
+     - east
+     - clk
+     - output 3.6 ns
+     - 3.6 ns from the port to the receiving register, setup included
+   * - ``out_ready``
+     - east
+     - clk
+     - input 3.6 ns
+     - at the port within 3.6 ns after a clk edge
+   * - ``tx_marker``
+     - north
+     - clk
+     - input 3.2 ns
+     - at the port within 3.2 ns after a clk edge
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
+     - north
+     - pclk
+     - input 10 ns
+     - at the port within 10 ns after a pclk edge
+   * - ``prdata``, ``pready``, ``pslverr``
+     - north
+     - pclk
+     - output 10 ns
+     - 10 ns from the port to the receiving register, setup included
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - north
+     - shift clock
+     - 10 ns each way
+     - in scan shift at 25 MHz
+
+All inputs also have a hold budget of zero, so do not let them change
+before the edge that samples them. The resets are asynchronous and have no
+budget.
+
+
+Clocks
+======
+
+The periods and uncertainties of ``clk``, ``adc_clk`` and ``pclk`` are in
+*Sestri-BF specification*, section *Clocks, crossings and resets*. The three
+clocks are asynchronous to one another, and the block takes any phase
+between them. The setup uncertainty of 3% of each period covers your jitter.
+The block keeps up with an adc_clk period down to 24 ns, and it is verified
+at 1% fast and 1% slow. Keep all three clocks running while any reset is
+asserted and between transmits, because the crossings see resets and the
+transmit state only through them. Between transmits the block gates its own
+clocks.
+
+In scan shift, drive all three clock pins from one tester source at 25 MHz.
+
+
+Resets
+======
+
+``rst_n``, ``adc_rst_n`` and ``presetn`` are active low and assert
+asynchronously, and each is released inside the block on its own clock.
+Hold each low for at least the minimum length given in *Sestri-BF
+interface*, section *Resets*, with the clocks running. They can be released
+in any order. At power-up, assert all three together. Hold
+``test_mode`` at 0 in function, because at 1 it holds the block's resets
+inactive.
+
+After rst_n the registers are at their reset values and markers are
+ignored until software sets CTRL.ENABLE and the precompute of the delay
+constants has finished. A reset of one domain alone is described in
+*Sestri-BF interface*, section *Resets*.
+
+
+Power grid and drop
+===================
+
+The block's grid has Metal1 rails, horizontal Metal5 straps over the SRAM
+strips and vertical VDD and VSS straps on TopMetal1 over the whole core. The
+TopMetal1 straps are the supply pins of the abstract. The SRAMs' VDDARRAY!
+is joined to VDD inside the block. The block uses no TopMetal2.
+
+Run your TopMetal2 VDD and VSS straps horizontally across the block at a
+200 um pitch for each net, and place vias down to each TopMetal1 strap of
+the same net that they cross. The block's static IR-drop check feeds the
+grid at those crossings, and its limit of 2% per rail counts from them. The
+drop of the chip's TopMetal2 grid and pads up to the crossings comes on top,
+so it must fit within the chip's own share of the supply budget.
+
+The positions that the check assumes are listed with the power sources of
+the block's sign-off configuration. If your straps sit elsewhere, the feed
+points move by less than one pitch, and the block's drop check should be
+rerun with your positions.
+
+Route nothing of the chip over the block below TopMetal2. Signals inside
+the block use Metal1 to Metal5, and TopMetal1 carries its straps.
+
+
+Scan
+====
+
+The block has full scan on eight chains, from ``scan_in[i]`` to
+``scan_out[i]``, of equal length within 1%. The chain lengths are recorded
+with the placement run. In scan shift, hold ``scan_en`` and ``test_mode`` at
+1. ``scan_en`` opens every clock gate, and ``test_mode`` holds the resets
+inactive.
+
+A chain that crosses clock domains does so through one lockup latch, so the
+chains shift correctly from one tester source. The paths between domains
+have their hold check cut in both modes, because the domains are
+asynchronous in function. Pulse one clock domain per capture cycle, so that
+no capture depends on hold between domains.
