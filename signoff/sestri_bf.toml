@@ -1,0 +1,78 @@
+include = "signoff/sestri_bf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/sestri_bf.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Line buffer memories
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Pointers and flags between the clock domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.u_fifo.wr_gray", "u_ingest.u_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.accept_enable", "u_ingest.overflow_toggle", "u_apb_bridge.request_toggle", "u_apb_bridge.acknowledge_toggle"]
+reason = "single-bit level or toggle, held for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.second", "u_adc_reset.second", "u_apb_reset.second"]
+reason = "each side of the FIFO and the bridge sees the other domain's reset through a synchronizer on its own clock"
+
+# Held words sampled after a synchronized pointer or toggle
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.u_fifo.storage"]
+reason = "a FIFO word is read only after the write pointer that covers it has passed the core synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_address", "u_apb_bridge.held_wdata", "u_apb_bridge.held_write"]
+reason = "the held access is sampled in the core only after the request toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_rdata", "u_apb_bridge.held_error"]
+reason = "the held read data is sampled on pclk only after the acknowledge toggle has passed its synchronizer"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "adc_rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and reaches only the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "adc_rst_n", "presetn"]
+modes = ["shift"]
+reason = "the tester holds the resets inactive in shift, and test_mode bypasses every synchronized reset"
+
+# Scan added in layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped to scan cells and stitched into eight chains after the floorplan"
+
+# Activity of the sustained workload run
+[power]
+mode = "func"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
