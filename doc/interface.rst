@@ -163,14 +163,11 @@ Transmit marker
 ===============
 
 A rising edge of tx_marker is accepted when CTRL.ENABLE = 1 and
-STATUS.READY = 1. READY is 1 when no transmit is active, the precompute
-of the delay constants is idle, and 64 clk cycles have passed since the
-last transmit ended. The precompute reruns after reset and after each write
-to PITCH, FOCUS or a LINE_ELEV register, but only while no transmit is
-active, and it takes at most 128 clk cycles. The 64-cycle wait lets the ADC
-side see the end of the transmit and the FIFO drain, so words of the old
-transmit can never become set 0 of the next one. A marker that is not
-accepted sets STATUS.MARKER_IGNORED.
+STATUS.READY = 1. READY is 1 when no transmit is active and the precompute
+of the delay constants is idle. The precompute reruns after reset and after
+each write to PITCH, FOCUS or a LINE_ELEV register, but only while no
+transmit is active, and it takes at most 128 clk cycles. A marker that is
+not accepted sets STATUS.MARKER_IGNORED.
 
 At the accepted marker the shadowed registers are copied, and the transmit
 uses the copies until it ends (see *Registers*). tx_marker must be low for

@@ -37,8 +37,7 @@ module bf_line_buffer
   logic                         hold_odd;
   logic                         hold_final;
   logic [6:0]                   hold_slot;
-  logic [4:0][23:0]             hold_lane;
-  logic [7:0][23:0]             staged_lane;
+  logic [7:0][23:0]             hold_lane;
   logic                         final_at_pins;
 
   logic [2:0]                   next_wr_en;
@@ -74,7 +73,10 @@ module bf_line_buffer
   );
 
   // Accept one word of this group every third cycle
-  assign wr_ready = (wr_tag[2:1] == 2'(GROUP)) && (phase == 2'd0) && ((wr_tag != 3'd0) || wr_allow_new_set);
+  // The word is registered here before its first write, because it comes from
+  // the ingest across the die. Phases 1 to 3 are the three write cycles, and
+  // the next word is taken in the third.
+  assign wr_ready = (wr_tag[2:1] == 2'(GROUP)) && (phase == 2'd0 || phase == 2'd3) && ((wr_tag != 3'd0) || wr_allow_new_set);
   assign accept = wr_valid & wr_ready;
 
   always_ff @(posedge write_clk or negedge rst_n) begin
@@ -82,45 +84,36 @@ module bf_line_buffer
       phase <= 2'd0;
     end else if (accept) begin
       phase <= 2'd1;
-    end else if (phase == 2'd2) begin
+    end else if (phase == 2'd3) begin
       phase <= 2'd0;
     end else if (phase != 2'd0) begin
       phase <= phase + 2'd1;
     end
   end
 
-  // Hold lanes 3 to 7 for the second and third write cycles
+  // Hold the word for its three write cycles
   always_ff @(posedge write_clk) begin
     if (accept) begin
       hold_odd <= wr_tag[0];
       hold_final <= (wr_tag == 3'd7);
       hold_slot <= wr_set_slot;
-      for (int lane = 3; lane < 8; lane++) begin
-        hold_lane[lane-3] <= wr_data[24*lane +: 24];
+      for (int lane = 0; lane < 8; lane++) begin
+        hold_lane[lane] <= wr_data[24*lane +: 24];
       end
     end
   end
 
   // Select the source of this cycle's writes
-  assign step = accept ? 2'd0 : phase;
-  assign step_odd = accept ? wr_tag[0] : hold_odd;
-  assign step_slot = accept ? wr_set_slot : hold_slot;
-
-  always_comb begin
-    for (int lane = 0; lane < 3; lane++) begin
-      staged_lane[lane] = wr_data[24*lane +: 24];
-    end
-    for (int lane = 3; lane < 8; lane++) begin
-      staged_lane[lane] = hold_lane[lane-3];
-    end
-  end
+  assign step = phase - 2'd1;
+  assign step_odd = hold_odd;
+  assign step_slot = hold_slot;
 
   // Map this cycle's rows onto the three SRAMs
   always_comb begin
     for (int sram = 0; sram < 3; sram++) begin
       next_wr_en[sram] = 1'b0;
       next_row[sram] = 4'd0;
-      if (accept || phase != 2'd0) begin
+      if (phase != 2'd0) begin
         if (!step_odd) begin
           next_row[sram] = 4'(3 * int'(step) + sram);
           next_wr_en[sram] = (next_row[sram] <= 4'd7);
@@ -146,7 +139,7 @@ module bf_line_buffer
       end else begin
         next_wr_addr[sram] = 9'(int'(next_row[sram]) / 3 * RING) + 9'(step_slot);
       end
-      next_wr_data[sram] = staged_lane[next_row[sram][2:0]];
+      next_wr_data[sram] = hold_lane[next_row[sram][2:0]];
     end
   end
 
@@ -158,7 +151,7 @@ module bf_line_buffer
       set_written <= 1'b0;
     end else begin
       sram_wr_en <= next_wr_en;
-      final_at_pins <= (phase == 2'd2) && hold_final;
+      final_at_pins <= (phase == 2'd3) && hold_final;
       set_written <= final_at_pins;
     end
   end

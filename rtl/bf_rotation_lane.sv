@@ -52,6 +52,19 @@ module bf_rotation_lane
   logic [STAGES-1:0]       stage_sample_first;
   logic [STAGES-1:0]       stage_sample_last;
 
+  logic                    take_issue;
+  logic [4:0]              take_slot;
+  logic [11:0]             take_n;
+  logic                    take_first;
+  logic                    take_last;
+  logic [6:0]              take_fmod;
+  logic [15:0]             take_acc;
+  logic [15:0]             take_apstep;
+  logic [15:0]             take_excess;
+  logic [15:0]             carrier;
+  logic [6:0]              lag;
+  logic [5:0]              line_pos;
+
   logic                    scheduled;
   logic [3:0]              row;
   logic [5:0]              channel;
@@ -131,7 +144,7 @@ module bf_rotation_lane
   logic signed [27:0]      term_q;
 
   // Gate the lane while no slot of a producing frame is in flight
-  assign lane_enable = (slot_issue & front_n_ok) | (|stage_active) | sum_valid;
+  assign lane_enable = (slot_issue & front_n_ok) | take_issue | (|stage_active) | sum_valid;
 
   bf_clock_gate u_lane_gate (
     .clk         (clk),
@@ -140,24 +153,47 @@ module bf_rotation_lane
     .gated_clk   (lane_clk)
   );
 
+  // Register the front values at the lane, because they arrive from across the die
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_issue <= 1'b0;
+    end else begin
+      take_issue <= slot_issue & front_n_ok;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    take_slot <= front_slot;
+    take_n <= front_n;
+    take_first <= front_first;
+    take_last <= front_last;
+    take_fmod <= front_fmod;
+    take_acc <= front_acc;
+    take_apstep <= front_apstep;
+    take_excess <= excess;
+    carrier <= sh_carrier;
+    lag <= sh_lag;
+    line_pos <= sh_line_pos;
+  end
+
   // Look up the row of this slot and its distance from the line
-  assign scheduled = slot_issue & front_n_ok & schedule_active(LINE, front_slot);
-  assign row = schedule_row(LINE, front_slot);
+  assign scheduled = take_issue & schedule_active(LINE, take_slot);
+  assign row = schedule_row(LINE, take_slot);
   assign channel = 6'(16 * GROUP) + 6'(row);
-  assign channel_offset = {1'b0, channel} - {1'b0, sh_line_pos};
+  assign channel_offset = {1'b0, channel} - {1'b0, line_pos};
   assign offset = channel_offset[6] ? 6'(-channel_offset) : channel_offset[5:0];
 
   // Round the excess to whole samples, e = excess[15:8] + excess[7]
-  assign excess_whole = excess[15:8];
-  assign lag_offset = -10'(sh_lag);
-  assign window_offset = 10'(excess_whole) + lag_offset + 10'(excess[7]);
-  assign sample_index = 14'(front_n) + 14'(excess_whole) + 14'(excess[7]);
+  assign excess_whole = take_excess[15:8];
+  assign lag_offset = -10'(lag);
+  assign window_offset = 10'(excess_whole) + lag_offset + 10'(take_excess[7]);
+  assign sample_index = 14'(take_n) + 14'(excess_whole) + 14'(take_excess[7]);
   assign in_window = (window_offset >= -10'sd84) && (window_offset <= 10'sd0) && (sample_index >= 14'sd0);
   assign read_valid = scheduled & in_window;
 
   // Form the ring slot from f mod 86 so that n never needs a divider
-  assign ring_offset = 10'(front_fmod) + lag_offset;
-  assign ring_wrap = (ring_offset + 10'(excess_whole) + signed'(10'(excess[7]))) < 10'sd0;
+  assign ring_offset = 10'(take_fmod) + lag_offset;
+  assign ring_wrap = (ring_offset + 10'(excess_whole) + signed'(10'(take_excess[7]))) < 10'sd0;
 
   // Add the row base ahead of the excess and pick the wrapped sum late, because the excess
   // arrives from across the die. Row 15 sums twice its base and halves the result, so the
@@ -174,11 +210,11 @@ module bf_rotation_lane
 
   assign start_plain = base_plain + 11'(ring_offset);
   assign start_wrap = base_wrap + 11'(ring_offset);
-  assign address_plain = start_plain + 11'(excess_whole) + 11'(excess[7]);
-  assign address_wrap = start_wrap + 11'(excess_whole) + 11'(excess[7]);
+  assign address_plain = start_plain + 11'(excess_whole) + 11'(take_excess[7]);
+  assign address_wrap = start_wrap + 11'(excess_whole) + 11'(take_excess[7]);
   assign address_sum = 10'(ring_wrap ? address_wrap : address_plain);
   assign next_rd_addr = (row == 4'd15) ? address_sum[9:1] : address_sum[8:0];
-  assign sram_select = schedule_sram(LINE, front_slot, address_sum[0]);
+  assign sram_select = schedule_sram(LINE, take_slot, address_sum[0]);
 
   always_comb begin
     next_rd_en = '0;
@@ -200,10 +236,10 @@ module bf_rotation_lane
 
   always_ff @(posedge lane_clk) begin
     rd_addr <= next_rd_addr;
-    issue_excess <= excess;
+    issue_excess <= take_excess;
     issue_offset <= offset;
-    issue_acc <= front_acc;
-    issue_apstep <= front_apstep;
+    issue_acc <= take_acc;
+    issue_apstep <= take_apstep;
   end
 
   // Advance the stage flags every lane clock
@@ -216,17 +252,17 @@ module bf_rotation_lane
   end
 
   always_ff @(posedge lane_clk) begin
-    stage_row_first <= {stage_row_first[STAGES-2:0], front_slot == FIRST_SLOT};
-    stage_row_last <= {stage_row_last[STAGES-2:0], front_slot == LAST_SLOT};
-    stage_sample_first <= {stage_sample_first[STAGES-2:0], front_first};
-    stage_sample_last <= {stage_sample_last[STAGES-2:0], front_last};
+    stage_row_first <= {stage_row_first[STAGES-2:0], take_slot == FIRST_SLOT};
+    stage_row_last <= {stage_row_last[STAGES-2:0], take_slot == LAST_SLOT};
+    stage_sample_first <= {stage_sample_first[STAGES-2:0], take_first};
+    stage_sample_last <= {stage_sample_last[STAGES-2:0], take_last};
   end
 
   assign last_capture = stage_active[WEIGHT] & stage_row_last[WEIGHT];
 
   // Split carrier x excess at the byte and look up the apodization weight
-  assign carrier_low = 16'((24'(sh_carrier) * 24'(issue_excess[7:0])) >> 8);
-  assign carrier_high = 16'(sh_carrier * {{8{issue_excess[15]}}, issue_excess[15:8]});
+  assign carrier_low = 16'((24'(carrier) * 24'(issue_excess[7:0])) >> 8);
+  assign carrier_high = 16'(carrier * {{8{issue_excess[15]}}, issue_excess[15:8]});
   assign aperture_index = 12'((22'(issue_offset) * 22'(issue_apstep)) >> 10);
   assign next_weight = (aperture_index < 12'd32) ? sh_apod[aperture_index[4:0]] : 8'd0;
 

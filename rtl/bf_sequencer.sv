@@ -82,7 +82,6 @@ module bf_sequencer
   localparam int ENGINE_STEPS = 22;
   localparam int PRIME_STEPS = 3;
   localparam int DRAIN_CYCLES = 20;
-  localparam int SETTLE_CYCLES = 64;
   localparam int DIVIDE_STEPS = 16;
 
   // Release the ring slot of set f + 2 after slot 19, the last read of rows 0 to 14.
@@ -158,7 +157,7 @@ module bf_sequencer
   logic [13:0] divide_trial;
 
   // Front pipeline
-  logic [6:0]  settle_count;
+  logic        in_transmit;
   logic        entry;
   logic        frame_load;
   logic        issuing;
@@ -182,23 +181,14 @@ module bf_sequencer
   logic        comp_first;
   logic        comp_last;
 
-  // Hold READY low for 64 cycles after a transmit ends. The ADC side must see
-  // tx_active fall and the FIFO must drain, or the next transmit could take the
-  // old transmit's words as its set 0.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      settle_count <= '0;
-    end else if (phase == DRAIN && drain_count == 5'd1) begin
-      settle_count <= 7'(SETTLE_CYCLES);
-    end else if (settle_count != 7'd0) begin
-      settle_count <= settle_count - 7'd1;
-    end
-  end
-
   // Accept markers only when enabled and ready
-  assign ready = !tx_active && !pending && !pre_running && settle_count == 7'd0;
+  assign ready = !tx_active && !pending && !pre_running;
   assign accept = marker_pulse && ctrl_enable && ready;
   assign abort_any = abort_flush | abort_overflow | abort_tag;
+
+  // An error counts only until the last frame has been issued, since it also
+  // brings the terminator words; in the drain after that the transmit is whole.
+  assign in_transmit = phase inside {START, LOAD, CALC, PRIME, RUN};
 
   // Report events
   always_ff @(posedge clk or negedge rst_n) begin
@@ -209,9 +199,9 @@ module bf_sequencer
       ev_marker_ignored <= 1'b0;
       window_miss_count <= '0;
     end else begin
-      ev_flush <= abort_flush;
-      ev_fifo_overflow <= abort_overflow;
-      ev_tag_error <= abort_tag;
+      ev_flush <= abort_flush && in_transmit;
+      ev_fifo_overflow <= abort_overflow && in_transmit;
+      ev_tag_error <= abort_tag && in_transmit;
       ev_marker_ignored <= marker_pulse && !accept;
       window_miss_count <= 5'($countones(lane_window_miss));
     end
@@ -353,7 +343,7 @@ module bf_sequencer
     end else begin
       emit_terminators <= phase == DRAIN && aborted && drain_count == 5'(DRAIN_CYCLES);
 
-      if (abort_any && phase inside {START, LOAD, CALC, PRIME, RUN}) begin
+      if (abort_any && in_transmit) begin
         aborted <= 1'b1;
       end
 
