@@ -1,0 +1,52 @@
+# Design and kit loading
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set layout_dir build/layout
+file mkdir $layout_dir
+
+set_thread_count 4
+
+# Read technology, cells and SRAM
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/$sram_master.lef
+
+# Read the corners, slow and fast unless the stage names fewer
+if {![info exists corners]} {
+  set corners {slow fast}
+}
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  lassign [dict get $corner_views $corner] cell_view sram_view
+  read_liberty -corner $corner $platform_dir/lib/$cell_view.lib
+  read_liberty -corner $corner $sram_dir/lib/${sram_master}_$sram_view.lib
+}
+
+# Read the netlist or the previous stage
+if {$design_source eq "netlist"} {
+  read_verilog build/synth/sestri_bf.v
+  link_design sestri_bf
+} else {
+  read_def $design_source
+}
+
+# Read constraints and wire values
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+
+# Keep signals below TopMetal1 and the clock trunk on Metal4 and Metal5
+set routing_layers {-signal Metal2-Metal5 -clock Metal4-Metal5}
+if {$design_source ne "netlist"} {
+  set_routing_layers {*}$routing_layers
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+puts "Loaded [llength [$block getInsts]] instances from $design_source"

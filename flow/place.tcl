@@ -1,0 +1,43 @@
+# Placement stages
+
+set step $::env(PLACE_STEP)
+
+if {$step eq "global"} {
+  set design_source build/layout/1_floorplan.def
+} else {
+  set design_source build/layout/2_place_global.def
+}
+source flow/load.tcl
+
+if {$step eq "global"} {
+  # Spread the cells, then stitch the chains by where the flops landed
+  # Buffers that the placer would add join no region and crowd the channels, so repair waits for the next step.
+  global_placement -timing_driven -density 0.70 -keep_resize_below_overflow 0
+  source flow/scan.tcl
+  scan_stitch_chains
+  write_def $layout_dir/2_place_global.def
+} else {
+  # Drop the regions now that every unit stands in its own, so that new buffers may go anywhere
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+
+  # Buffer for slew, load and fanout
+  # The functional constraints hold scan_en and test_mode at 0, which keeps repair off their nets.
+  # Lift that for the repair, so that both get a buffer tree, then restore it.
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set scan_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+  puts "scan_en drives $scan_loads pins after repair"
+
+  # Legalize and tidy
+  detailed_placement
+  improve_placement
+  check_placement -verbose
+  write_def $layout_dir/3_place.def
+}
