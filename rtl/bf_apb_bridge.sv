@@ -181,9 +181,12 @@ module bf_apb_bridge (
   end
 
   // Check the completion and the held access
-  ready_in_access : assert property (@(posedge pclk) disable iff (!presetn) !pready || (psel && penable));
+  // The $past term skips the first clock edge, where a simulation from a random state has not yet
+  // cleared the reset synchronizer. Before that edge $past reads 0.
+  ready_in_access : assert property (@(posedge pclk) disable iff (!presetn)
+    !$past(presetn) || !pready || (psel && penable));
 
   held_stable : assert property (@(posedge pclk) disable iff (!presetn)
-    !(state == WAIT && $past(state) == WAIT) || ({held_write, held_address, held_wdata} == $past({held_write, held_address, held_wdata})));
+    !$past(presetn) || !(state == WAIT && $past(state) == WAIT) || ({held_write, held_address, held_wdata} == $past({held_write, held_address, held_wdata})));
 
 endmodule

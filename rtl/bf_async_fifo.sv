@@ -143,10 +143,12 @@ module bf_async_fifo #(
   assign rd_data = storage[rd_binary[ADDRESS_BITS-1:0]];
 
   // Check single-bit Gray steps
+  // The $past term skips the first clock edge, where a simulation from a random state has not yet
+  // cleared the reset synchronizer. Before that edge $past reads 0.
   wr_gray_one_bit : assert property (@(posedge wr_clk) disable iff (!wr_rst_n)
-    !wr_push || ((wr_gray_next ^ wr_gray) & ((wr_gray_next ^ wr_gray) - POINTER_BITS'(1))) == '0);
+    !$past(wr_rst_n) || !wr_push || ((wr_gray_next ^ wr_gray) & ((wr_gray_next ^ wr_gray) - POINTER_BITS'(1))) == '0);
 
   rd_gray_one_bit : assert property (@(posedge rd_clk) disable iff (!rd_rst_n)
-    !rd_pop || ((rd_gray_next ^ rd_gray) & ((rd_gray_next ^ rd_gray) - POINTER_BITS'(1))) == '0);
+    !$past(rd_rst_n) || !rd_pop || ((rd_gray_next ^ rd_gray) & ((rd_gray_next ^ rd_gray) - POINTER_BITS'(1))) == '0);
 
 endmodule

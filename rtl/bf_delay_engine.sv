@@ -5,6 +5,8 @@ module bf_delay_engine #(
   parameter bit TRANSMIT = 1'b0
 ) (
   input  logic        clk,
+  // rst_n only disables the assertion
+  input  logic        rst_n,
   input  logic        const_write,
   input  logic [5:0]  const_index,
   input  logic [31:0] const_value,
@@ -83,6 +85,9 @@ module bf_delay_engine #(
   end
 
   // The remainder stays below 2^22 before every step, so a 24-bit trial is enough
-  remainder_width : assert property (@(posedge clk) step |-> !remainder[22]);
+  // The $past term skips the first clock edge, where a simulation from a random state has not yet
+  // cleared the reset synchronizer. Before that edge $past reads 0.
+  remainder_width : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || !step || !remainder[22]);
 
 endmodule

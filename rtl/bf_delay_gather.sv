@@ -6,6 +6,8 @@ module bf_delay_gather
   parameter int NUM_LINES = 4
 ) (
   input  logic                              clk,
+  // rst_n only disables the engines' assertion
+  input  logic                              rst_n,
   input  logic                              scan_en,
   input  logic                              engine_load,
   input  logic                              engine_step,
@@ -101,6 +103,7 @@ module bf_delay_gather
       .TRANSMIT (1'b0)
     ) u_engine (
       .clk         (bank_clk[k / 8]),
+      .rst_n       (rst_n),
       .const_write (const_write_receive),
       .const_index (const_index),
       .const_value (const_value),
@@ -121,6 +124,7 @@ module bf_delay_gather
       .TRANSMIT (1'b1)
     ) u_engine (
       .clk         (transmit_clk),
+      .rst_n       (rst_n),
       .const_write (const_write_transmit[line]),
       .const_index (6'(line)),
       .const_value ({4'b0000, transmit_const}),

@@ -101,13 +101,15 @@ module bf_line_accumulator #(
   end
 
   // Check that the groups finish together and never meet a terminator
+  // The $past term skips the first clock edge, where a simulation from a random state has not yet
+  // cleared the reset synchronizer. Before that edge $past reads 0.
   groups_together : assert property (@(posedge clk) disable iff (!rst_n)
-    (sum_valid == 4'b0000) || (sum_valid == 4'b1111));
+    !$past(rst_n) || (sum_valid == 4'b0000) || (sum_valid == 4'b1111));
 
   groups_agree : assert property (@(posedge clk) disable iff (!rst_n)
-    !sum_valid[0] || ((sum_first == {4{sum_first[0]}}) && (sum_last == {4{sum_last[0]}})));
+    !$past(rst_n) || !sum_valid[0] || ((sum_first == {4{sum_first[0]}}) && (sum_last == {4{sum_last[0]}})));
 
   terminator_apart : assert property (@(posedge clk) disable iff (!rst_n)
-    !(pair_valid && terminator_due));
+    !$past(rst_n) || !(pair_valid && terminator_due));
 
 endmodule

@@ -202,15 +202,17 @@ module bf_line_buffer
   end
 
   // Check the port use of every SRAM
+  // The $past term skips the first clock edge, where a simulation from a random state has not yet
+  // cleared the reset synchronizer. Before that edge $past reads 0.
   for (genvar sram = 0; sram < 3; sram++) begin : g_check
     read_write_apart : assert property (@(posedge clk) disable iff (!rst_n)
-      !(sram_wr_en[sram] && sram_rd_en[sram] && (sram_wr_addr[sram] == sram_rd_addr[sram])));
+      !$past(rst_n) || !(sram_wr_en[sram] && sram_rd_en[sram] && (sram_wr_addr[sram] == sram_rd_addr[sram])));
 
     single_request : assert property (@(posedge clk) disable iff (!rst_n)
-      (request[sram] & (request[sram] - 1'b1)) == '0);
+      !$past(rst_n) || (request[sram] & (request[sram] - 1'b1)) == '0);
 
     upper_byte_zero : assert property (@(posedge clk) disable iff (!rst_n)
-      !read_pending[sram] || (sram_rd_data[sram][31:24] == 8'd0));
+      !$past(rst_n) || !read_pending[sram] || (sram_rd_data[sram][31:24] == 8'd0));
   end
 
 endmodule

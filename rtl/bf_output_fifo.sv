@@ -41,7 +41,10 @@ module bf_output_fifo #(
   logic [4:0]            count;
 
   // Gate the FIFO while it is empty and the port is idle
-  assign fifo_enable = in_valid | out_valid | ev_out_overflow;
+  // A held entry always comes with out_valid, so the count and pointer terms change nothing in
+  // operation. They open the gate for pointers left random at the start of a simulation, which sees
+  // no reset edge when the reset is low from time 0 and so clears gated flops only on a clock edge.
+  assign fifo_enable = in_valid | out_valid | ev_out_overflow | (count != 5'd0) | (head != tail);
 
   bf_clock_gate u_fifo_gate (
     .clk         (clk),
@@ -102,8 +105,16 @@ module bf_output_fifo #(
   end
 
   // Check the merge and the latency from the last read to the port
+  // The $past term skips the first clock edge, where a simulation from a random state has not yet
+  // cleared the reset synchronizer. Before that edge $past reads 0.
   single_word : assert property (@(posedge clk) disable iff (!rst_n)
-    (word_valid & (word_valid - 1'b1)) == '0);
+    !$past(rst_n) || (word_valid & (word_valid - 1'b1)) == '0);
+
+  // Check that held entries keep the port valid and an empty FIFO has equal pointers
+  held_entries_valid : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || count == 5'd0 || out_valid);
+  empty_pointers : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || count != 5'd0 || head == tail);
 
   // Expect the word 8 edges after the SRAM captured the line's last read, one inside the limit of 9,
   // whenever the FIFO was empty and out_ready stayed high

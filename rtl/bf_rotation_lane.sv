@@ -144,7 +144,10 @@ module bf_rotation_lane
   logic signed [27:0]      term_q;
 
   // Gate the lane while no slot of a producing frame is in flight
-  assign lane_enable = (slot_issue & front_n_ok) | take_issue | (|stage_active) | sum_valid;
+  // A set read enable or miss flag always comes with stage_active[0], so both terms change nothing
+  // in operation. They open the gate for flops left random at the start of a simulation, which sees
+  // no reset edge when the reset is low from time 0. A stuck 1 would read the SRAMs and count misses.
+  assign lane_enable = (slot_issue & front_n_ok) | take_issue | (|stage_active) | sum_valid | (|rd_en) | window_miss;
 
   bf_clock_gate u_lane_gate (
     .clk         (clk),
@@ -360,5 +363,11 @@ module bf_rotation_lane
       sum_valid <= stage_active[PRODUCT] & stage_row_last[PRODUCT];
     end
   end
+
+  // Check that a read request or a miss only comes with its issue stage
+  // The $past term skips the first clock edge, where a simulation from a random state has not yet
+  // cleared the reset synchronizer. Before that edge $past reads 0.
+  request_with_stage : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || stage_active[0] || (rd_en == 3'b000 && !window_miss));
 
 endmodule

@@ -594,24 +594,33 @@ module bf_sequencer
   end
 
   // Engines finish within 22 steps, before the next load
-  engine_done : assert property (@(posedge clk) disable iff (!tx_active) engine_load |-> step_count == 5'd0);
-  divide_done : assert property (@(posedge clk) disable iff (!tx_active) entry |-> divide_count == 5'd0 && !divide_init);
+  // The $past term skips the first clock edge, where a simulation from a random state has not yet
+  // cleared the reset synchronizer. Before that edge $past reads 0.
+  engine_done : assert property (@(posedge clk) disable iff (!rst_n || !tx_active)
+    !$past(rst_n) || !engine_load || step_count == 5'd0);
+  divide_done : assert property (@(posedge clk) disable iff (!rst_n || !tx_active)
+    !$past(rst_n) || !entry || (divide_count == 5'd0 && !divide_init));
 
   // Frames start at least 24 cycles apart and only from a primed front
-  frame_spacing : assert property (@(posedge clk) disable iff (!tx_active) slot_issue && front_slot != 5'd23 |-> !start_frame);
-  frame_first_slot : assert property (@(posedge clk) disable iff (!tx_active) start_frame |=> slot_issue && front_slot == 5'd0);
-  frame_primed : assert property (@(posedge clk) disable iff (!tx_active)
-    start_frame |-> (issuing ? stage2_slot == 5'd0 : front_slot == 5'd0) && head_slot == (issuing ? 5'd2 : 5'd3));
+  frame_spacing : assert property (@(posedge clk) disable iff (!rst_n || !tx_active)
+    !$past(rst_n) || !(slot_issue && front_slot != 5'd23 && start_frame));
+  frame_first_slot : assert property (@(posedge clk) disable iff (!rst_n || !tx_active)
+    !$past(rst_n) || !$past(start_frame) || (slot_issue && front_slot == 5'd0));
+  frame_primed : assert property (@(posedge clk) disable iff (!rst_n || !tx_active)
+    !$past(rst_n) || !start_frame
+    || ((issuing ? stage2_slot == 5'd0 : front_slot == 5'd0) && head_slot == (issuing ? 5'd2 : 5'd3)));
 
   // Every issued slot belongs to the frame whose engine results were loaded for it
-  entry_alignment : assert property (@(posedge clk) disable iff (!tx_active)
-    front_adv && head_slot == 5'd0 |-> engine_load && !engine_step);
-  frame_values : assert property (@(posedge clk) disable iff (!tx_active)
-    slot_issue |-> front_n == 12'(frames_started - 13'd1 - 13'(sh_lag)));
-  slot_order : assert property (@(posedge clk) disable iff (!tx_active)
-    slot_issue && front_slot != 5'd23 |=> slot_issue && front_slot == $past(front_slot) + 5'd1);
+  entry_alignment : assert property (@(posedge clk) disable iff (!rst_n || !tx_active)
+    !$past(rst_n) || !(front_adv && head_slot == 5'd0) || (engine_load && !engine_step));
+  frame_values : assert property (@(posedge clk) disable iff (!rst_n || !tx_active)
+    !$past(rst_n) || !slot_issue || front_n == 12'(frames_started - 13'd1 - 13'(sh_lag)));
+  slot_order : assert property (@(posedge clk) disable iff (!rst_n || !tx_active)
+    !$past(rst_n) || !$past(slot_issue && front_slot != 5'd23)
+    || (slot_issue && front_slot == $past(front_slot) + 5'd1));
 
   // Set counters stay small because of the interlock
-  set_counts : assert property (@(posedge clk) disable iff (!tx_active) sets_pending <= 3'd3 && sets_open <= 3'd2);
+  set_counts : assert property (@(posedge clk) disable iff (!rst_n || !tx_active)
+    !$past(rst_n) || (sets_pending <= 3'd3 && sets_open <= 3'd2));
 
 endmodule

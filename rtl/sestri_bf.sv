@@ -309,6 +309,7 @@ module sestri_bf
   // Delay engines and gather
   bf_delay_gather #(.NUM_LINES(NUM_LINES)) u_delay_gather (
     .clk                  (clk),
+    .rst_n                (core_reset_n),
     .scan_en              (scan_en),
     .engine_load          (engine_load),
     .engine_step          (engine_step),
