@@ -1,12 +1,6 @@
 # Power grid
 
-# Join every supply pin, the SRAM array supply included
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+source flow/supplies.tcl
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Metal1 rails and TopMetal1 straps over the whole core

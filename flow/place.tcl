@@ -15,6 +15,7 @@ if {$step eq "global"} {
   global_placement -timing_driven -density 0.70 -keep_resize_below_overflow 0
   source flow/scan.tcl
   scan_stitch_chains
+  source flow/supplies.tcl
   write_def $layout_dir/2_place_global.def
 } else {
   # Drop the regions now that every unit stands in its own, so that new buffers may go anywhere
@@ -39,5 +40,6 @@ if {$step eq "global"} {
   detailed_placement
   improve_placement
   check_placement -verbose
+  source flow/supplies.tcl
   write_def $layout_dir/3_place.def
 }

@@ -1,0 +1,75 @@
+========
+Runs
+========
+
+Every run that decided something is listed here, failed ones too. The
+figures come from the run's own reports. Slack is setup slack at the slow
+corner (1.08 V, 125 C) with the long-life set-up, 5% OCV and 0.24 ns
+uncertainty. Before the clock tree is built, clocks are ideal and the SRAM
+clock pins are 0.8 ns ahead of the registers, which models the planned SRAM
+clock offset (the specification, section Read timing). Hold is not timed
+before the tree, and DRC is not counted before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 9 9 7 9 6 24
+
+   * - Run
+     - Lines
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - synth-4
+     - 4
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 216,054 cells, 4.88 mm2 with SRAMs
+   * - place-4a
+     - 4
+     - detailed placement
+     - -6.053
+     - -419.5
+     - not run
+     - 0.098
+     - n/a
+     - 245,126 cells, 70.4% of 7.91 mm2
+   * - place-2a
+     - 2
+     - detailed placement
+     - -0.288
+     - -1.1
+     - not run
+     - 0.0975
+     - n/a
+     - 160,744 cells, 68.9% of 6.37 mm2
+   * - place-2b
+     - 2
+     - detailed placement
+     - -1.038
+     - -11.6
+     - not run
+     - 0.097
+     - n/a
+     - 160,559 cells, 68.9% of 6.39 mm2
+   * - place-2c
+     - 2
+     - detailed placement
+     - +0.036
+     - 0.0
+     - not run
+     - 0.0972
+     - n/a
+     - 159,813 cells, 68.9% of 6.39 mm2
+
+Records:
+
+* `Size and line count <size.rst>`_ (synth-4 and the choice of two lines)
+* `Placement closure <placement.rst>`_ (place-4a to place-2c)
