@@ -1,7 +1,7 @@
 # Layout with laypnr
 
 LAYOUT_DIR := build/layout
-LAYOUT_SETUP := flow/load.tcl constraints/func.sdc flow/longlife.tcl
+LAYOUT_SETUP := flow/load.tcl constraints/func.sdc flow/longlife.tcl flow/supplies.tcl
 FLOORPLAN_INPUTS := build/synth/sestri_bf.v $(LAYOUT_SETUP) flow/floorplan.tcl flow/units.tcl \
   flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/scan.tcl flow/grid.tcl
 PLACE_GLOBAL_INPUTS := $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_SETUP) flow/place.tcl flow/scan.tcl
@@ -52,3 +52,79 @@ $(LAYOUT_DIR)/3_place.rpt: $(LAYOUT_DIR)/3_place_report.sum
 floorplan: $(LAYOUT_DIR)/1_floorplan.def
 place: $(LAYOUT_DIR)/3_place.def
 layout-report: $(LAYOUT_DIR)/3_place.rpt
+
+# Clock tree, routing, final layout and ECO with laypnr
+#
+# Each stage reads the DEF of the one before. The clock checks read the final
+# layout and its parasitics in openroad, one corner and mode a session, and
+# fail where a limit of the specification is missed.
+
+LAYOUT_PIN ?= taskset -c 0-3
+CTS_INPUTS := $(LAYOUT_DIR)/3_place.def $(LAYOUT_SETUP) flow/cts.tcl
+ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.def $(LAYOUT_SETUP) flow/route.tcl
+FINISH_INPUTS := $(LAYOUT_DIR)/5_route.def $(LAYOUT_SETUP) flow/finish.tcl
+ECO_INPUTS := $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/sestri_bf.spef $(LAYOUT_SETUP) flow/eco.tcl
+FINAL_VIEWS := $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/sestri_bf.v $(LAYOUT_DIR)/sestri_bf.lef \
+  $(LAYOUT_DIR)/sestri_bf.sdc $(LAYOUT_DIR)/sestri_bf.spef
+CLOCK_CHECK := $(LAYOUT_PIN) openroad -exit -no_splash -threads 4
+CLOCK_CORNERS := slow typical fast
+CLOCK_MODES := func shift
+
+$(LAYOUT_DIR)/4_cts.sum: $(CTS_INPUTS) FORCE
+	$(update_sum)
+
+$(LAYOUT_DIR)/5_route.sum: $(ROUTE_INPUTS) FORCE
+	$(update_sum)
+
+$(LAYOUT_DIR)/6_final.sum: $(FINISH_INPUTS) FORCE
+	$(update_sum)
+
+$(LAYOUT_DIR)/7_eco.sum: $(ECO_INPUTS) FORCE
+	$(update_sum)
+
+$(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.sum
+	@rm -f $@
+	$(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/4_cts.log flow/cts.tcl
+
+$(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.sum
+	@rm -f $@
+	$(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/5_route.log flow/route.tcl
+
+$(FINAL_VIEWS) &: $(LAYOUT_DIR)/6_final.sum
+	@rm -f $(FINAL_VIEWS)
+	$(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/6_final.log flow/finish.tcl
+
+$(LAYOUT_DIR)/7_eco.def: $(LAYOUT_DIR)/7_eco.sum
+	@rm -f $@
+	$(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/7_eco.log flow/eco.tcl
+
+# Timing models, one corner a session
+$(LAYOUT_DIR)/sestri_bf_%.lib: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/sestri_bf.spef flow/views.tcl
+	VIEW_CORNER=$* $(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/views_$*.log flow/views.tcl
+
+# Stream out with the kit's cell layouts
+$(LAYOUT_DIR)/sestri_bf.gds: $(LAYOUT_DIR)/6_final.def flow/merge_gds.py
+	@rm -f $@
+	klayout -zz -rd def_file=$< -rd gds_file=$@ -r flow/merge_gds.py
+
+.PHONY: cts route final eco gds views clock-checks clock-trunks clock-slew clock-latency
+cts: $(LAYOUT_DIR)/4_cts.def
+route: $(LAYOUT_DIR)/5_route.def
+final: $(LAYOUT_DIR)/6_final.def
+eco: $(LAYOUT_DIR)/7_eco.def
+gds: $(LAYOUT_DIR)/sestri_bf.gds
+views: $(LAYOUT_DIR)/sestri_bf_slow.lib $(LAYOUT_DIR)/sestri_bf_fast.lib
+
+# Leave the layout out of the prerequisites, so that a missing one fails the check and does not start the flow
+clock-checks: clock-trunks clock-slew clock-latency
+
+clock-trunks:
+	$(CLOCK_CHECK) tests/clock/trunks.tcl
+
+clock-slew:
+	@failed=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  CLOCK_CORNER=$$corner CLOCK_MODE=$$mode $(CLOCK_CHECK) tests/clock/slew.tcl || failed=1; \
+	done; done; exit $$failed
+
+clock-latency:
+	CLOCK_CORNER=slow CLOCK_MODE=func $(CLOCK_CHECK) tests/clock/latency.tcl
