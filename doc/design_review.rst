@@ -52,7 +52,9 @@ them.
      - high
      - The delay side runs a frame ahead with double-buffered engine
        results. The first read starts in the cycle after the set is
-       written, and the write of set f + 2 waits for the reads of frame f.
+       written, and the write of set f + 2 waits until frame f has read
+       rows 0 to 14 (slot 19). Row 15 of that set is written at least five
+       cycles after its last read.
      - RTL assertions (one address never read and written in a cycle, each
        read uses its own frame's delays), active in bench runs workload and
        adc_fast_slow

@@ -1329,7 +1329,7 @@ module sestri_bf_tb;
       expect_status(0, "end of the APB run");
     endtask
 
-    // ADC clock 1% fast and 1% slow
+    // ADC clock 1% fast, 1% slow and 4% fast
     static task automatic test_adc_fast_slow();
       tx_record record;
       beam_config config_value = base_config(64, 150);
@@ -1342,10 +1342,35 @@ module sestri_bf_tb;
       note("adc_clk 1% slow (25.25 ns)");
       config_value.carrier = 51234;
       run_transmit(config_value, "adc slow", record);
+
+      // At a steady 4% fast the tag-0 word of set f + 2 still arrives a cycle after frame f releases, so
+      // the write interlock never holds it. A burst of 50 sets at 23.8 ns queues about ten cycles of
+      // words in the ingest FIFO, and the 4% fast stretch after it keeps frames behind the sets so that
+      // every tag-0 word waits for its release. The queue must stay below about twelve cycles to avoid
+      // FIFO_OVERFLOW, and it is drained at the nominal rate before the transmit ends.
+      adc_half = 12.02;
+      #(1000.0);
+      config_value = base_config(84, 150);
+      config_value.carrier = 27183;
+      config_value.focus = 0;
+
+      // Read the oldest ring slot with rows 14 and 15 at no excess, late in the frame
+      config_value.line_pos = '{14, 15, 0, 1};
+      config_value.line_elev = '{0, 0, 0, 0};
+      write_config(config_value);
+      note("adc_clk 4% fast (24.04 ns) with a burst at 23.8 ns");
+      start_transmit("adc 4% fast", 1'b0, record);
+      #(40.0 * set_period_ns());
+      adc_half = 11.9;
+      #(50.0 * set_period_ns());
+      adc_half = 12.02;
+      #(80.0 * set_period_ns());
       adc_half = 12.5;
+      wait_done(record, transmit_ns(record));
+      expect_status(0, "adc 4% fast");
     endtask
 
-    // Deep transmits past n = 256 with a line at every row
+    // Deep transmits past n = 256 with a line at every row, then two to n = 999
     static task automatic test_deep();
       tx_record record;
       beam_config config_value;
@@ -1361,6 +1386,21 @@ module sestri_bf_tb;
         note($sformatf("280 samples, lines at rows %0d %0d %0d %0d", config_value.line_pos[0],
                        config_value.line_pos[1], config_value.line_pos[2], config_value.line_pos[3]));
         run_transmit(config_value, $sformatf("deep %0d", group), record);
+      end
+
+      // Far field to n = 999 with wide pitches, so that the roots of every engine reach about 2^19 and
+      // the upper remainder bits of the recurrence decide the low root bits
+      for (int far = 0; far < 2; far++) begin
+        config_value = base_config(84, 1000);
+        config_value.pitch = (far == 0) ? 1023 : 700;
+        config_value.focus = (far == 0) ? 2047 : 400;
+        config_value.carrier = 52000 - 9000 * far;
+        config_value.fnum = 40;
+        config_value.line_pos = '{0, 63, 25, 38};
+        for (int l = 0; l < 4; l++)
+          config_value.line_elev[l] = 900 * l + 2500 * far;
+        note($sformatf("1000 samples, PITCH %0d/256, lines at rows 0 63 25 38", config_value.pitch));
+        run_transmit(config_value, $sformatf("far field %0d", far), record);
       end
     endtask
 
