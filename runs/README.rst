@@ -73,3 +73,4 @@ Records:
 
 * `Size and line count <size.rst>`_ (synth-4 and the choice of two lines)
 * `Placement closure <placement.rst>`_ (place-4a to place-2c)
+* `Bench, coverage and mutants <verification.rst>`_
