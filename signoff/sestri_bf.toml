@@ -1,10 +1,10 @@
-include = "signoff/sestri_bf.limits.toml"
+include = ["signoff/sestri_bf.limits.toml", "signoff/sestri_bf.sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/sestri_bf.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "build/layout/6_final.def"
+gds = "build/layout/sestri_bf.gds"
 
 # Timing modes
 [[mode]]
