@@ -1,0 +1,268 @@
+# Clock tree stage
+
+set design_source build/layout/3_place.def
+source flow/load.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Find the SRAMs and the gated branch of each
+set sram_insts {}
+set sram_branch [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend sram_insts $inst
+  set net [[$inst findITerm B_CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    error "clock pin of [$inst getName] has no driving cell"
+  }
+  dict set sram_branch [$inst getName] [$driver getInst]
+}
+puts "[llength $sram_insts] SRAMs on [llength [lsort -unique [dict values $sram_branch]]] gated branches"
+
+# Take the SRAM clock pins out of the tree
+# They are hung back on their branch above its leaves once the tree stands,
+# so the tree builder must not balance them against the capture registers.
+foreach inst $sram_insts {
+  foreach pin {A_CLK B_CLK} {
+    [$inst findITerm $pin] disconnect
+  }
+}
+
+# Put a delay cell at the head of each capture branch
+# The tree builder balances the capture registers behind it against the rest
+# of the clock, so the gate, and the SRAMs that hang on its output later, come
+# earlier by the cell's delay and the depth of the branch below it.
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set delay_cell_index 1
+set branch_delay [dict create]
+foreach gate [lsort -unique [dict values $sram_branch]] {
+  set location [$gate getLocation]
+  set delay_inst [insert_buffer -buffer_cell [lindex $delay_cells $delay_cell_index] \
+    -net [get_full_name [get_nets -of_objects [get_pins [$gate getName]/GCLK]]] \
+    -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+    -buffer_name capture_delay -net_name capture_clock]
+  set_dont_touch $delay_inst
+  dict set branch_delay $gate [$block findInst [get_full_name $delay_inst]]
+}
+
+# Build the trees of clk, adc_clk and pclk
+# The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster may
+# exceed it. Rules are put on the trunk nets only after timing repair, which
+# stops with ODB-0445 on a tree built with them.
+clock_tree_synthesis \
+  -sink_clustering_size 8 \
+  -max_skew 0.30 \
+  -max_slew 0.32 \
+  -apply_ndr none
+
+# Buffer the long trunk wires
+# The tree builder bounds the slew at the registers only. The root net spans
+# the die on Metal5, and without repeaters its far loads see about 0.41 ns at
+# the slow corner once extracted.
+repair_clock_nets -max_wire_length 1000
+
+# Time the tree from here on
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+
+# Find the capture registers of each SRAM
+# They take the read data port straight, or through a buffer that the
+# placement repair put in.
+proc capture_clock_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [[$iterm getNet] getITerms]
+    while {[llength $loads]} {
+      set loads [lassign $loads load]
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      set cell [lindex [get_lib_cells -quiet */[[$load_inst getMaster] getName]] 0]
+      if {$cell ne "" && [get_property $cell is_buffer]} {
+        foreach next [[[$load_inst findITerm X] getNet] getITerms] {
+          if {[$next isInputSignal]} {
+            lappend loads $next
+          }
+        }
+        continue
+      }
+      if {[$load_inst findITerm CLK] ne "NULL"} {
+        lappend pins [$load_inst getName]/CLK
+      }
+    }
+  }
+  return [lmap name [lsort -unique $pins] {sta_pin $name}]
+}
+
+proc sta_pin {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} {
+    error "pin $name matches [llength $pins] pins"
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc branch_offset {srams} {
+  set offsets {}
+  foreach inst $srams {
+    set capture [capture_clock_pins $inst]
+    if {![llength $capture]} {
+      error "no capture register found for [$inst getName]"
+    }
+    lappend offsets [expr {[mean_arrival $capture] - [mean_arrival [sta_pin [$inst getName]/B_CLK]]}]
+  }
+  return [tcl::mathfunc::min {*}$offsets]
+}
+
+# Hang each SRAM on its branch through a buffer beside its clock pins
+set sram_buffer sg13g2_buf_8
+set halo 15.0
+foreach inst $sram_insts {
+  set name [$inst getName]
+  set branch_net [[[dict get $sram_branch $name] findITerm GCLK] getNet]
+  foreach pin {A_CLK B_CLK} {
+    [$inst findITerm $pin] connect $branch_net
+  }
+  set box [$inst getBBox]
+  set pin_box [[$inst findITerm B_CLK] getBBox]
+  set x [expr {double([$pin_box xMin]) / $dbu}]
+  if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
+    set y [expr {double([$box yMin]) / $dbu - $halo - 2.0}]
+  } else {
+    set y [expr {double([$box yMax]) / $dbu + $halo + 2.0}]
+  }
+  insert_buffer -buffer_cell $sram_buffer \
+    -load_pins [list $name/A_CLK $name/B_CLK] \
+    -location [list $x $y] \
+    -buffer_name sram_clock_buffer -net_name sram_clock
+}
+
+# Drive the three SRAM buffers of a branch from one buffer beside the gate
+# The kit's gate cell is too weak for the 1.4 mm that its SRAMs span.
+foreach gate [lsort -unique [dict values $sram_branch]] {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match sram_clock_buffer* [[$iterm getInst] getName]]} {
+      lappend loads [[$iterm getInst] getName]/A
+    }
+  }
+  set location [$gate getLocation]
+  insert_buffer -buffer_cell $sram_buffer -load_pins $loads \
+    -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+    -buffer_name sram_branch_buffer -net_name sram_branch
+}
+estimate_parasitics -placement
+
+# Size the SRAM offset from the derated read budget
+# The read slack is about 0.50 - 0.18 D + (offset - 0.5) ns, where D is the
+# capture register's clock delay below the branch point. With the SRAM taken
+# right off the branch, D is about the offset itself, so 0.8 ns gives about
+# 0.66 ns of slack and keeps the address side's 4 ns margin intact. Below
+# 0.6 ns the read path keeps too little for the wires to come.
+set target_offset 0.80
+set least_offset 0.60
+set feed_slew 0.25
+set fanout_limit 8
+set branch_srams [dict create]
+foreach inst $sram_insts {
+  dict lappend branch_srams [dict get $sram_branch [$inst getName]] $inst
+}
+set clock_mean [mean_arrival [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins]]
+
+# Choose the delay cell and the feed point of each capture branch
+# The delay cell makes the capture registers late against the rest of clk, so
+# the gate's clock input may move up the tree to a buffer output with a free
+# fanout slot. The pair that keeps the offset and lands the registers nearest
+# to the clock mean is kept, unless the longer wire to the gate slows its
+# clock edge past 0.25 ns.
+dict for {gate srams} $branch_srams {
+  set delay_inst [dict get $branch_delay $gate]
+  set capture [capture_clock_pins [lindex $srams 0]]
+  set clock_iterm [$gate findITerm CLK]
+
+  set feeds [list [$clock_iterm getNet]]
+  set net [$clock_iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set driver_input [[$driver getInst] findITerm A]
+    if {$driver_input eq "NULL" || [$driver_input getNet] eq "NULL"} {
+      break
+    }
+    set net [$driver_input getNet]
+    if {[llength [$net getITerms]] <= $fanout_limit} {
+      lappend feeds $net
+    }
+  }
+
+  set best {}
+  set best_score 1e9
+  foreach feed $feeds {
+    $clock_iterm disconnect
+    $clock_iterm connect $feed
+    foreach cell $delay_cells {
+      $delay_inst setDoNotTouch 0
+      $delay_inst swapMaster [[ord::get_db] findMaster $cell]
+      $delay_inst setDoNotTouch 1
+      estimate_parasitics -placement
+      set offset [branch_offset $srams]
+      set lateness [expr {[mean_arrival $capture] - $clock_mean}]
+      set score [expr {abs($lateness) + 0.5 * abs($offset - $target_offset)}]
+      if {$offset < $least_offset} {
+        set score [expr {$score + 10.0}]
+      }
+      if {[get_property [sta_pin [$gate getName]/CLK] slew_max] > $feed_slew} {
+        set score [expr {$score + 20.0}]
+      }
+      if {$score < $best_score} {
+        set best_score $score
+        set best [list $feed $cell $offset $lateness]
+      }
+    }
+  }
+  lassign $best feed cell offset lateness
+  $clock_iterm disconnect
+  $clock_iterm connect $feed
+  $delay_inst setDoNotTouch 0
+  $delay_inst swapMaster [[ord::get_db] findMaster $cell]
+  $delay_inst setDoNotTouch 1
+  estimate_parasitics -placement
+  puts [format "SRAM branch %s: offset %.3f ns with %s, registers %.3f ns from the clock mean of %.3f ns" \
+    [$gate getName] $offset $cell $lateness $clock_mean]
+}
+
+# Repair setup at the slow corner, then hold at both with margin
+# Hold into the SRAM inputs needs the 0.1 ns margin at the fast corner.
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.10
+detailed_placement
+check_placement -verbose
+
+# Report the tree and the slack
+estimate_parasitics -placement
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+puts [format "Worst setup slack %.3f ns, TNS %.1f ns, worst hold slack %.3f ns" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+write_def $layout_dir/4_cts.def
