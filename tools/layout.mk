@@ -102,8 +102,8 @@ $(LAYOUT_DIR)/7_eco.def: $(LAYOUT_DIR)/7_eco.sum
 $(LAYOUT_DIR)/sestri_bf_%.lib: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/sestri_bf.spef flow/views.tcl
 	VIEW_CORNER=$* $(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/views_$*.log flow/views.tcl
 
-# Stream out with the kit's cell layouts
-$(LAYOUT_DIR)/sestri_bf.gds: $(LAYOUT_DIR)/6_final.def flow/merge_gds.py
+# Stream out the layout after the ECO with the kit's cell layouts
+$(LAYOUT_DIR)/sestri_bf.gds: $(LAYOUT_DIR)/7_eco.def flow/merge_gds.py
 	@rm -f $@
 	klayout -zz -rd def_file=$< -rd gds_file=$@ -r flow/merge_gds.py
 
