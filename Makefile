@@ -8,7 +8,7 @@ include tools/checks.mk
 include tools/equiv.mk
 include tools/power.mk
 
-.PHONY: picture check-floorplan check-stage early bench ci
+.PHONY: picture check-floorplan check-stage early bench signoff ci
 
 # Draw the placed layout
 picture: build/layout/3_place.png
@@ -29,6 +29,19 @@ early: build/layout/3_place.def
 
 bench:
 	signoff run signoff/sestri_bf.toml --only bench
+
+# Rebuild everything to GDS and run the sign-off command and the project's own checks
+# Every check runs even after one fails, and the target fails if any did.
+signoff:
+	$(MAKE) synth place layout-report cts route final eco gds views
+	@failed=0; \
+	$(MAKE) clock-checks || failed=1; \
+	$(MAKE) scan-shift SCAN_LAYOUT=build/layout/7_eco.def || failed=1; \
+	$(MAKE) reset-x || failed=1; \
+	$(MAKE) power POWER_NETLIST=build/layout/sestri_bf.v || failed=1; \
+	$(MAKE) equiv EQUIV_DEF=build/layout/7_eco.def || failed=1; \
+	signoff run signoff/sestri_bf.toml || failed=1; \
+	exit $$failed
 
 # Continuous integration, as far as the flow reaches
 ci:

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/sestri_bf.v"
-def = "build/layout/6_final.def"
+def = "build/layout/7_eco.def"
 gds = "build/layout/sestri_bf.gds"
 
 # Timing modes
