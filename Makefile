@@ -20,8 +20,9 @@ check-floorplan: build/layout/3_place.def build/synth/sestri_bf.v
 	openroad -exit -no_splash flow/check_floorplan.tcl
 
 # Hold the newest stage to legal placement, connected supplies and slack
-check-stage: build/layout/3_place.def
-	openroad -exit -no_splash flow/check_stage.tcl
+CHECK_DEF ?= build/layout/3_place.def
+check-stage:
+	CHECK_DEF=$(CHECK_DEF) openroad -exit -no_splash flow/check_stage.tcl
 
 # Constraints and taps on the placed design
 early: build/layout/3_place.def
@@ -46,4 +47,7 @@ signoff:
 # Continuous integration, as far as the flow reaches
 ci:
 	signoff run signoff/sestri_bf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) place layout-report check-floorplan check-stage early equiv
+	$(MAKE) place layout-report check-floorplan check-stage early
+	$(MAKE) cts route final eco
+	$(MAKE) check-stage CHECK_DEF=build/layout/7_eco.def
+	$(MAKE) equiv EQUIV_DEF=build/layout/7_eco.def

@@ -5,6 +5,11 @@ set design_source build/layout/3_place.def
 if {[info exists ::env(CHECK_DEF)]} {
   set design_source $::env(CHECK_DEF)
 }
+set stage [file rootname [file tail $design_source]]
+set routed [regexp {^[5-9]_} $stage]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 set corners slow
 source flow/load.tcl
 
@@ -64,15 +69,45 @@ foreach inst [$block getInsts] {
 check placed [expr {$unplaced == 0}] "$unplaced unplaced instances"
 check supplies [expr {$open_supplies == 0}] "$open_supplies supply pins off their supply net"
 
-# Check setup slack, modelling the planned SRAM clock offset while clocks are ideal
-# The offset is the one of the specification, section Read timing.
-estimate_parasitics -placement
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+# Count the router's DRC markers of a routed stage
+if {$routed} {
+  set drc_file $layout_dir/${stage}_drc.rpt
+  if {![file exists $drc_file]} {
+    set drc_file $layout_dir/5_route_drc.rpt
+  }
+  if {![file exists $drc_file]} {
+    check router_drc 0 "no DRC report of the router beside $design_source"
+  } else {
+    set channel [open $drc_file]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    check router_drc [expr {$markers == 0 || [listed sestri_bf:routing]}] "$markers markers in $drc_file"
+  }
+}
+
+# Check setup and hold slack
+# A routed stage is timed with its extracted parasitics. Before the tree the
+# planned SRAM clock offset of the specification, section Read timing, is
+# modelled on the ideal clocks.
+set parasitics $layout_dir/$stage.spef
+if {$routed && [file exists $parasitics]} {
+  read_spef $parasitics
+} elseif {$routed} {
+  check parasitics 0 "no $parasitics for the routed stage"
+} else {
+  estimate_parasitics -placement
+}
+if {!$routed} {
   set register_clock_pins [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "direction == input && is_clock"]
   set_clock_latency 0.8 $register_clock_pins
   set_clock_latency 0.0 [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "is_clock"]
 }
 set setup_slack [worst_slack -max]
+if {$routed} {
+  set hold_slack [worst_slack -min]
+  set hold_ok [expr {$hold_slack >= 0.0 || [listed sestri_bf:slack]}]
+  check hold $hold_ok [format "worst hold slack %.3f ns at the slow corner" $hold_slack]
+}
 set slack_ok [expr {$setup_slack >= 0.0 || [listed sestri_bf:slack]}]
 check slack $slack_ok [format "worst setup slack %.3f ns at the slow corner%s" $setup_slack [expr {$setup_slack < 0.0 && $slack_ok ? ", listed in signoff/pending" : ""}]]
 

@@ -83,7 +83,7 @@ detailed_route -output_drc $layout_dir/7_eco_drc.rpt -verbose 1
 
 # Fill again and write the result
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+source flow/supplies.tcl
 write_def $layout_dir/7_eco.def
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $layout_dir/7_eco.spef

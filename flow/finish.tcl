@@ -8,7 +8,7 @@ source flow/load.tcl
 # Decap cells are left out, because they break the kit's Metal1 rule M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement
-global_connect
+source flow/supplies.tcl
 
 # Write the layout, netlist and abstract
 write_def $layout_dir/6_final.def

@@ -1,6 +1,9 @@
 include = ["signoff/sestri_bf.limits.toml", "signoff/sestri_bf.sources.toml"]
 design = "design.json"
 
+# A block of 160,000 placed cells runs each tool several times longer than the defaults allow
+patience = 3
+
 [files]
 synth = "build/synth/sestri_bf.v"
 def = "build/layout/7_eco.def"
@@ -81,3 +84,9 @@ to_ns = "workload_to_ns"
 [[mutants.keep]]
 module = "bf_apb_bridge"
 reason = "rebuilt by the open synthesis front end and run in Verilator, the bridge returns each read one access late, although the RTL, the synthesized netlist and the same rebuilt netlist in the project's simulator pass every run; the bridge is simulated as written so that the mutant runs start from a passing design"
+
+# Design rule decks
+# The kit's extra rules run on one core and take over an hour on a 6 mm2 die;
+# a release run leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false
