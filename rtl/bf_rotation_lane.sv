@@ -90,9 +90,8 @@ module bf_rotation_lane
   logic [8:0]              next_rd_addr;
 
   logic [15:0]             issue_excess;
-  logic [5:0]              issue_offset;
+  logic [11:0]             issue_aperture;
   logic [15:0]             issue_acc;
-  logic [15:0]             issue_apstep;
 
   logic [15:0]             carrier_low;
   logic [15:0]             carrier_high;
@@ -186,6 +185,10 @@ module bf_rotation_lane
   assign channel_offset = {1'b0, channel} - {1'b0, line_pos};
   assign offset = channel_offset[6] ? 6'(-channel_offset) : channel_offset[5:0];
 
+  // Scale the row distance to the apodization index in the same cycle, so that
+  // only the table lookup from the sequencer's copy remains for the next one
+  assign aperture_index = 12'((22'(offset) * 22'(take_apstep)) >> 10);
+
   // Round the excess to whole samples, e = excess[15:8] + excess[7]
   assign excess_whole = take_excess[15:8];
   assign lag_offset = -10'(lag);
@@ -240,9 +243,8 @@ module bf_rotation_lane
   always_ff @(posedge lane_clk) begin
     rd_addr <= next_rd_addr;
     issue_excess <= take_excess;
-    issue_offset <= offset;
+    issue_aperture <= aperture_index;
     issue_acc <= take_acc;
-    issue_apstep <= take_apstep;
   end
 
   // Advance the stage flags every lane clock
@@ -266,8 +268,7 @@ module bf_rotation_lane
   // Split carrier x excess at the byte and look up the apodization weight
   assign carrier_low = 16'((24'(carrier) * 24'(issue_excess[7:0])) >> 8);
   assign carrier_high = 16'(carrier * {{8{issue_excess[15]}}, issue_excess[15:8]});
-  assign aperture_index = 12'((22'(issue_offset) * 22'(issue_apstep)) >> 10);
-  assign next_weight = (aperture_index < 12'd32) ? sh_apod[aperture_index[4:0]] : 8'd0;
+  assign next_weight = (issue_aperture < 12'd32) ? sh_apod[issue_aperture[4:0]] : 8'd0;
 
   always_ff @(posedge lane_clk) begin
     weight_acc <= issue_acc;
