@@ -325,7 +325,10 @@ The port is an APB3 slave with wait states. An access completes in the
 cycle in which pready is 1, within 240 ns of its setup phase at the nominal
 clock periods. pslverr is valid only with pready, and prdata is valid only
 with pready in a read. The access crosses into the core and back, so its
-wait states vary with the clock phases.
+wait states vary with the clock phases. The access is taken when psel is
+seen in the setup phase, so penable is not read, and pready stays 0 until
+the access phase in which it completes. No register is wider than 16 bits,
+so pwdata[31:16] is not read either.
 
 An access to an unmapped address completes with pslverr = 1. A read then
 returns 0 and a write has no effect. The registers of lines at or above

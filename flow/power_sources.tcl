@@ -20,6 +20,11 @@ foreach net_name {VDD VSS} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
         continue
       }
+
+      # Keep the straps and skip short TopMetal1 pieces of the SRAM grid's connections
+      if {[$box getDY] < 10 * [$box getDX]} {
+        continue
+      }
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set low [expr {double([$box yMin]) / $dbu}]
       set high [expr {double([$box yMax]) / $dbu}]

@@ -41,7 +41,7 @@ reason = "each side of the FIFO and the bridge sees the other domain's reset thr
 # Held words sampled after a synchronized pointer or toggle
 [[crossing]]
 scheme = "qualified"
-from = ["u_ingest.u_fifo.storage"]
+from = ["u_ingest.u_fifo.g_entry[*].word"]
 reason = "a FIFO word is read only after the write pointer that covers it has passed the core synchronizer"
 
 [[crossing]]
@@ -61,11 +61,6 @@ from = ["rst_n", "adc_rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and reaches only the reset synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "adc_rst_n", "presetn"]
-modes = ["shift"]
-reason = "the tester holds the resets inactive in shift, and test_mode bypasses every synchronized reset"
 
 # Scan added in layout
 [[inserted]]
@@ -90,3 +85,20 @@ reason = "rebuilt by the open synthesis front end and run in Verilator, the brid
 # a release run leaves them out above 10,000 cells as well.
 [decks]
 extra_rules = false
+
+# Inputs that the function does not read
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word-aligned and at most 16 bits wide, so the byte-address bits and the upper half of the write data are ignored, as the interface document states"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the bridge starts an access when psel is seen in the setup phase and holds pready low until it completes, so the access phase needs no separate strobe"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one lockup latch, open on the low clock phase, where a scan chain passes from one clock domain to the next"
