@@ -68,9 +68,34 @@ before the tree, and DRC is not counted before detailed routing.
      - 0.0972
      - n/a
      - 159,813 cells, 68.9% of 6.39 mm2
+   * - route-2
+     - 2
+     - ECO on the routed layout
+     - +0.014
+     - 0.0
+     - +0.025
+     - 17,682
+     - 0
+     - 166,689 placed cells with fill excluded
+   * - signoff-1
+     - 2
+     - whole sign-off of route-2
+     - -0.585
+     - -2.094
+     - -3.222 (shift)
+     - n/a
+     - 0
+     - 70.4% of 6.39 mm2
+
+Slack of route-2 is the flow's own extraction at the slow corner; slack of
+signoff-1 is the sign-off command's, and its hold figure is the worst over
+both modes (functional hold at the fast corner is +0.039 ns). The global
+routing overflow of route-2 counts tracks over the reduced capacity of the
+layer adjustments; detailed routing ended with no marker.
 
 Records:
 
 * `Size and line count <size.rst>`_ (synth-4 and the choice of two lines)
 * `Placement closure <placement.rst>`_ (place-4a to place-2c)
 * `Bench, coverage and mutants <verification.rst>`_
+* `First whole sign-off run <signoff-1.rst>`_ (route-2 and signoff-1)
