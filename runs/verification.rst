@@ -21,6 +21,8 @@ The sign-off command's function checks were run on the RTL with
      - pass, 3 survivors
    * - mutants, after the bench changes
      - pass, 29 of 30 and 20 of 20 caught, 1 survivor
+   * - mutants, class-driven bench inputs marked public, no module kept
+     - pass, 1 survivor
 
 Random start state
 ------------------
@@ -43,13 +45,19 @@ every APB read returned the data of the previous access::
     BENCH FAIL 1558.931 ns apb: reset value: register 000 reads 00000200, expected 00000000
     BENCH FAIL 2098.931 ns apb: reset value: register 014 reads 00000000, expected 00000002
 
-It fails the same way from zeros, all ones and random starts. The same
-rebuilt netlist passes the ``apb`` run in the project's simulator, and the
-RTL and the synthesized netlist pass in both. The cause was not found. The
-bridge is listed under ``[[mutants.keep]]`` with this reason, so it is
-simulated as written and no mutant is drawn inside it. This is a weakness:
-the bridge has no mutant coverage, and if the cause is a race in the RTL, gate
-simulation may show it too.
+Gate simulation of the synthesized and final netlists failed the same way
+(signoff-1), while the RTL passed in Verilator and every form passed in the
+project's simulator. The cause is in Verilator 5.046, not in the design: the
+bench drives psel, paddr and the resets from class methods, and Verilator
+does not re-evaluate continuous logic that such a write feeds. In the
+flattened netlists psel reaches the bridge's state and hold enables through
+continuous assignments, so the bridge saw psel still high after an access
+and started a second copy of it with the old address. A 15-line
+reproduction (a continuous AND of a class-driven signal and a flip-flop)
+behaves the same. The ten class-driven bench signals are now marked
+``public_flat_rw``, and the bridge's earlier ``[[mutants.keep]]`` entry was
+removed. The mutant check then passed with the bridge mutated like every
+other module (1 survivor).
 
 Survivors
 ---------

@@ -75,10 +75,6 @@ mode = "func"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 
-# Mutant simulation of the APB bridge
-[[mutants.keep]]
-module = "bf_apb_bridge"
-reason = "rebuilt by the open synthesis front end and run in Verilator, the bridge returns each read one access late, although the RTL, the synthesized netlist and the same rebuilt netlist in the project's simulator pass every run; the bridge is simulated as written so that the mutant runs start from a passing design"
 
 # Design rule decks
 # The kit's extra rules run on one core and take over an hour on a 6 mm2 die;

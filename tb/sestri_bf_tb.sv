@@ -34,24 +34,27 @@ module sestri_bf_tb;
   localparam int RESET_MIN_NS = 400;
 
   // Ports
+  // Mark every input that a class method drives as public. Verilator does not
+  // re-evaluate continuous logic fed by a signal that only a class method writes,
+  // so a flattened netlist would keep stale APB and reset inputs.
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n /*verilator public_flat_rw*/ = 1'b0;
   logic         adc_clk = 1'b0;
-  logic         adc_rst_n = 1'b0;
+  logic         adc_rst_n /*verilator public_flat_rw*/ = 1'b0;
   logic         adc_valid = 1'b0;
   logic [2:0]   adc_tag = '0;
   logic [191:0] adc_data = '0;
   logic [63:0]  out_data;
   logic         out_valid;
-  logic         out_ready = 1'b1;
-  logic         tx_marker = 1'b0;
+  logic         out_ready /*verilator public_flat_rw*/ = 1'b1;
+  logic         tx_marker /*verilator public_flat_rw*/ = 1'b0;
   logic         pclk = 1'b0;
-  logic         presetn = 1'b0;
-  logic         psel = 1'b0;
-  logic         penable = 1'b0;
-  logic         pwrite = 1'b0;
-  logic [11:0]  paddr = '0;
-  logic [31:0]  pwdata = '0;
+  logic         presetn /*verilator public_flat_rw*/ = 1'b0;
+  logic         psel /*verilator public_flat_rw*/ = 1'b0;
+  logic         penable /*verilator public_flat_rw*/ = 1'b0;
+  logic         pwrite /*verilator public_flat_rw*/ = 1'b0;
+  logic [11:0]  paddr /*verilator public_flat_rw*/ = '0;
+  logic [31:0]  pwdata /*verilator public_flat_rw*/ = '0;
   logic [31:0]  prdata;
   logic         pready;
   logic         pslverr;
