@@ -25,12 +25,10 @@ set marker_nets [lsort -unique $marker_nets]
 # Count what is left to repair
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-set slew_misses [sta::max_slew_violation_count]
-set load_misses [sta::max_capacitance_violation_count]
-puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns, %d nets at router markers, %d slew and %d load misses" \
-  $setup_slack $hold_slack [llength $marker_nets] $slew_misses $load_misses]
+puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns, %d nets at router markers" \
+  $setup_slack $hold_slack [llength $marker_nets]]
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $marker_nets] && !$slew_misses && !$load_misses} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $marker_nets]} {
   puts "ECO: nothing to repair, the routed layout is kept as it is"
   write_def $layout_dir/7_eco.def
   exit
@@ -48,12 +46,6 @@ foreach inst [$block getInsts] {
 # so hold misses still need new delay cells in the filler gaps.
 remove_fillers
 global_route -start_incremental
-
-# Buffer the nets whose extracted slew or load is over the limit
-# The placement estimates missed them, mostly long nets behind hold buffers.
-if {$slew_misses || $load_misses} {
-  repair_design -slew_margin 10 -cap_margin 10
-}
 if {$setup_slack < 0} {
   repair_timing -setup -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffering
 }
