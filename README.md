@@ -10,28 +10,35 @@ is built at two lines (`NUM_LINES = 2`, see [runs/size.rst](runs/size.rst)).
 
 ![Placed layout, run place-2c](runs/place-2c.png)
 
-The design is **not signed off**. It is placed at full size with the timing
-met at the slow corner; the clock tree, routing, GDS and the whole sign-off
-run are still to come.
+The design is **not signed off**. It has been taken at full size through
+placement, clock tree, routing, an ECO stage, GDS and one whole run of the
+sign-off command (signoff-1, on the layout of commit `f3dd9b9`), which passed
+22 checks, DRC and LVS among them, and failed 8. Every miss is listed in
+[signoff/pending](signoff/pending) and recorded in
+[runs/signoff-1.rst](runs/signoff-1.rst). The RTL is not frozen yet.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, long-life set-up | 8.0 ns, WNS >= 0 | WNS +0.036 ns, TNS 0 (placed, ideal clocks, planned SRAM offset) | place-2c |
+| Core clock setup, slow corner, long-life set-up | 8.0 ns, slack >= 0 | -0.585 ns, 22 endpoints (the path is changed since; placed slack after the change +0.272 ns) | signoff-1 |
+| Hold, functional mode | slack >= 0 | +0.039 ns (fast corner) | signoff-1 |
+| Hold, scan shift mode | slack >= 0 | -3.22 ns on 251 paths between clock domains | signoff-1, open |
 | Throughput | at most 25 cycles per line sample | 25.000 | bench workload |
 | Latency, last row read to output | at most 9 cycles | 8 cycles (RTL assertion, every run) | bench |
-| Size | about 105,000 cells planned, ceiling 210,000 | 140,658 synthesized at two lines | place-2c |
+| Size | about 105,000 cells planned, ceiling 210,000 | 140,633 synthesized at two lines | signoff-1 |
 | Outline | 1.25:1 at 62% starting utilization | core 2825.76 x 2260.44 um, 61.9% | place-2c |
-| Data and clock transition | 0.8 ns and 0.4 ns | 74 data pins over 0.8 ns after placement repair | place-2c, open |
-| Clock insertion delay and skew | 3.0 ns and 0.6 ns | not built yet | open |
-| Clock trunks on Metal4 and Metal5, double rule | every trunk net | not built yet | open |
-| Idle standard-cell power | at most 15% of full load | not measured yet | open |
-| Static IR drop | at most 2% per rail | not measured yet | open |
-| Sign-off | SIGNOFF PASS in `func` and `shift` | lock, design, bench and coverage pass; the rest not run | open |
+| Data transition | 0.8 ns | 1,486 pins over at the slow corner | signoff-1, open |
+| Clock transition | 0.4 ns at every tree pin | 0.460 ns on a scratch layout; register clock pins 185.7 ps at the typical corner against 150 ps | open |
+| Clock insertion delay and skew | 3.0 ns and 0.6 ns | 3.98 ns and 0.61 ns | signoff-1, open |
+| Clock trunks on Metal4 and Metal5, double rule | every trunk net | 213 of 695 nets miss | route-2, open |
+| Idle standard-cell power | at most 15% of full load | 5.76% on the placed netlist (estimate, no clock tree) | open on the routed netlist |
+| Static IR drop | at most 2% per rail | not measured (feed point error) | signoff-1, open |
+| DRC and LVS | clean | 0 markers, LVS clean | signoff-1 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF FAIL, 22 passed, 8 failed | signoff-1 |
 
-Figures come from the commit that adds them to [runs/](runs/README.rst),
-where each run has its table row and record.
+Figures come from the runs named, each with its row in
+[runs/README.rst](runs/README.rst) and its record.
 
 ## Building and testing
 
@@ -40,15 +47,19 @@ The test command is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, then the flow at full size as far as it reaches (synthesis,
-floorplan, placement), the placed report, the floorplan and scan target
-check, the stage check (legal placement, connected supplies, slack), the
-sign-off command's early checks on the placed design and the equivalence
-check of the placed netlist against the RTL. `.ci/run` installs what it
-needs and calls it.
+checks, then the flow at full size (synthesis, floorplan, placement, clock
+tree, routing, final layout, ECO), the floorplan and scan target check, the
+stage check (legal placement, connected supplies, router DRC markers and
+slack, failing on anything that signoff/pending does not list), the sign-off
+command's early checks on the placed design and the equivalence check of the
+ECO layout against the RTL. `.ci/run` installs what it needs and calls it.
+
+`make signoff` rebuilds everything to GDS and runs the project's own checks
+(clock trunks, clock slew, insertion delay and skew, scan shift, four-state
+reset, idle power, equivalence) and then the whole sign-off command.
 
 Other targets: `make synth`, `make floorplan`, `make place`,
-`make layout-report`, `make picture`, `make reset-x` (four-state reset
+`make layout-report`, `make cts route final eco gds views`, `make picture`, `make reset-x` (four-state reset
 simulation), `make scan-shift` (scan shift through all eight chains).
 
 ## What you need
