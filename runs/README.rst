@@ -86,8 +86,17 @@ before the tree, and DRC is not counted before detailed routing.
      - n/a
      - 0
      - 70.4% of 6.39 mm2
+   * - route-3
+     - 2
+     - ECO on the routed layout
+     - -0.371
+     - n/a
+     - +0.010
+     - 20,746
+     - 0
+     - after the lane change of the apodization index
 
-Slack of route-2 is the flow's own extraction at the slow corner; slack of
+Slack of route-2 and route-3 is the flow's own extraction at the slow corner; slack of
 signoff-1 is the sign-off command's, and its hold figure is the worst over
 both modes (functional hold at the fast corner is +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
@@ -99,3 +108,4 @@ Records:
 * `Placement closure <placement.rst>`_ (place-4a to place-2c)
 * `Bench, coverage and mutants <verification.rst>`_
 * `First whole sign-off run <signoff-1.rst>`_ (route-2 and signoff-1)
+* `Route after the sign-off fixes <route-3.rst>`_ (route-3)
