@@ -256,6 +256,9 @@ proc shift_sinks {net} {
       set master_name [[$inst getMaster] getName]
       if {[string match sg13g2_buf_* $master_name]} {
         lappend nets [[$inst findITerm X] getNet]
+      } elseif {[string match {scan_*_gate_*} [$inst getName]] && $pin eq "A"} {
+        # Pass the test_mode gates at both chain ends
+        lappend nets [[$inst findITerm X] getNet]
       } elseif {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dll* $master_name])} {
         lappend found $iterm
       }
