@@ -48,3 +48,20 @@ touching other nets, so extraction refused the layout::
 The repair was taken out again, and the slew misses stay open in
 signoff/pending. A repair of design rules before detailed routing, on
 global-route parasitics, is the next step.
+
+Own checks on route-3
+---------------------
+
+* Equivalence of the ECO layout with the RTL (``make equiv``): pass.
+* Idle power (``make power`` on ``build/layout/sestri_bf.v`` with its SPEF,
+  typical corner): 130.981 mW of standard-cell power in the workload window
+  (24,380 to 63,388 ns) and 8.676 mW in the idle window (64,583 to
+  84,583 ns), a ratio of 6.62% against the limit of 15%, with every pin
+  annotated. The power analysis of the layout tool was used; OpenROAD's
+  gave about twice the clock-pin internal power of an idle flip-flop on the
+  placed netlist (10.8% there against 5.76%), so the margin is smaller if
+  the sign-off figures follow OpenROAD.
+* Floorplan and scan targets: 11 of 11 pass, eight chains of 2,609 or 2,610
+  flops.
+* Stage check of the ECO layout: pass, with the setup miss listed in
+  signoff/pending.

@@ -32,7 +32,7 @@ sign-off command (signoff-1, on the layout of commit `f3dd9b9`), which passed
 | Clock transition | 0.4 ns at every tree pin | 0.460 ns on a scratch layout; register clock pins 185.7 ps at the typical corner against 150 ps | open |
 | Clock insertion delay and skew | 3.0 ns and 0.6 ns | 3.98 ns and 0.61 ns | signoff-1, open |
 | Clock trunks on Metal4 and Metal5, double rule | every trunk net | 213 of 695 nets miss | route-2, open |
-| Idle standard-cell power | at most 15% of full load | 5.76% on the placed netlist (estimate, no clock tree) | open on the routed netlist |
+| Idle standard-cell power | at most 15% of full load | 6.62% (8.68 mW idle, 130.98 mW workload, routed netlist with extracted parasitics, typical corner) | route-3 |
 | Static IR drop | at most 2% per rail | not measured (feed point error) | signoff-1, open |
 | DRC and LVS | clean | 0 markers, LVS clean | signoff-1 |
 | Sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF FAIL, 22 passed, 8 failed | signoff-1 |
