@@ -63,8 +63,8 @@ LAYOUT_PIN ?= taskset -c 0-3
 CTS_INPUTS := $(LAYOUT_DIR)/3_place.def $(LAYOUT_SETUP) flow/cts.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.def $(LAYOUT_SETUP) flow/route.tcl
 FINISH_INPUTS := $(LAYOUT_DIR)/5_route.def $(LAYOUT_SETUP) flow/finish.tcl
-ECO_INPUTS := $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/sestri_bf.spef $(LAYOUT_SETUP) flow/eco.tcl
-FINAL_VIEWS := $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/sestri_bf.v $(LAYOUT_DIR)/sestri_bf.lef \
+ECO_INPUTS := $(LAYOUT_DIR)/6_final.def $(LAYOUT_SETUP) tools/pnr_steps.tcl flow/eco.tcl
+ECO_VIEWS := $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/sestri_bf.v $(LAYOUT_DIR)/sestri_bf.lef \
   $(LAYOUT_DIR)/sestri_bf.sdc $(LAYOUT_DIR)/sestri_bf.spef
 CLOCK_CHECK := $(LAYOUT_PIN) openroad -exit -no_splash -threads 4
 CLOCK_CORNERS := slow typical fast
@@ -90,16 +90,16 @@ $(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.sum
 	@rm -f $@
 	$(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/5_route.log flow/route.tcl
 
-$(FINAL_VIEWS) &: $(LAYOUT_DIR)/6_final.sum
-	@rm -f $(FINAL_VIEWS)
+$(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/6_final.sum
+	@rm -f $@
 	$(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/6_final.log flow/finish.tcl
 
-$(LAYOUT_DIR)/7_eco.def: $(LAYOUT_DIR)/7_eco.sum
-	@rm -f $@
+$(ECO_VIEWS) &: $(LAYOUT_DIR)/7_eco.sum
+	@rm -f $(ECO_VIEWS)
 	$(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/7_eco.log flow/eco.tcl
 
 # Timing models, one corner a session
-$(LAYOUT_DIR)/sestri_bf_%.lib: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/sestri_bf.spef flow/views.tcl
+$(LAYOUT_DIR)/sestri_bf_%.lib: $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/sestri_bf.spef flow/views.tcl
 	VIEW_CORNER=$* $(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/views_$*.log flow/views.tcl
 
 # Stream out the layout after the ECO with the kit's cell layouts

@@ -1,0 +1,52 @@
+# Layout steps that use laypnr's own commands and options
+#
+# The layout scripts in flow/ keep to OpenROAD's commands. Where laypnr's
+# own commands or options do a step better, the step is a procedure here, and
+# the layout scripts call it by the procedure's name. Another place-and-route
+# tool needs only this file rewritten.
+
+# Have wire estimates foretell the extraction
+# Without extraction rules the estimates go by the platform's per-layer
+# values alone, which put the clock trunks about 1 ns early against the
+# extracted layout.
+# The checks that run in plain OpenROAD, which lacks the command, estimate
+# by those values and say so.
+proc flow_estimate_like_extraction {rules} {
+  if {![llength [info commands set_extraction_rules_file]]} {
+    puts "pnr_steps: this session estimates wires by the per-layer values alone"
+    return
+  }
+  set_extraction_rules_file $rules
+}
+
+# Build the clock trees
+# Sinks per leaf, the skew bound and the slew at the register clock pins
+# come from the caller. The builder keeps to the plain buffer family.
+proc flow_clock_trees {cluster_size max_skew max_slew} {
+  clock_tree_synthesis \
+    -sink_clustering_size $cluster_size \
+    -max_skew $max_skew \
+    -max_slew $max_slew \
+    -max_sink_slew $max_slew \
+    -apply_ndr none
+}
+
+# Keep nets on a range of routing layers
+# The routers and later repairs keep to it; the way into a pin may leave it.
+proc flow_net_layers {nets bottom top} {
+  if {![llength $nets]} {
+    error "flow_net_layers: no nets given"
+  }
+  set_net_routing -layers $bottom-$top $nets
+}
+
+# Repair timing and design limits on the routed layout
+# Each round repairs on extracted parasitics, routes the changed nets in
+# detail, extracts again and is undone if it made timing worse.
+proc flow_repair_routed {rules setup_margin hold_margin rounds} {
+  repair_routed_timing \
+    -rounds $rounds \
+    -setup_margin $setup_margin \
+    -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
