@@ -49,13 +49,11 @@ foreach gate [lsort -unique [dict values $sram_branch]] {
 
 # Build the trees of clk, adc_clk and pclk
 # The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster may
-# exceed it. Rules are put on the trunk nets only after timing repair, which
-# stops with ODB-0445 on a tree built with them.
-clock_tree_synthesis \
-  -sink_clustering_size 8 \
-  -max_skew 0.30 \
-  -max_slew 0.32 \
-  -apply_ndr none
+# exceed it. The register clock pins aim at 0.20 ns at the slow corner, which
+# keeps them near 0.13 ns at the typical one. Rules are put on the trunk nets
+# only after timing repair, which stops with ODB-0445 on a tree built with
+# them.
+flow_clock_trees 8 0.30 0.20
 
 # Buffer the long trunk wires
 # The tree builder bounds the slew at the registers only. The root net spans
@@ -63,10 +61,9 @@ clock_tree_synthesis \
 # the slow corner once extracted.
 repair_clock_nets -max_wire_length 1000
 
-# Time the tree from here on
+# Time the tree from here on, in every mode
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+load_mode_constraints
 
 # Find the capture registers of each SRAM
 # They take the read data port straight, or through a buffer that the
@@ -248,16 +245,72 @@ dict for {gate srams} $branch_srams {
     [$gate getName] $offset $cell $lateness $clock_mean]
 }
 
-# Repair setup at the slow corner, then hold at both with margin
+# Bring the ADC and APB trees level with the core tree
+# In scan shift the tester drives all three clock pins from one source, so
+# every path between the domains is timed there, and the core tree's larger
+# insertion delay shows as hold misses on the synchronizer inputs. A chain of
+# delay cells behind each port, beside the port, brings the mean arrival of
+# the domain's registers to within 0.05 ns of the core's at the slow corner;
+# hold repair in both modes then pads what the corners leave.
+proc register_clock_mean {clock} {
+  global sram_master
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $sram_master} {
+      lappend pins $pin
+    }
+  }
+  return [mean_arrival $pins]
+}
+
+set balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set balance_tolerance 0.05
+set core_mean [register_clock_mean clk]
+foreach clock {adc_clk pclk} {
+  set port [get_ports $clock]
+  set port_net [get_full_name [get_nets -of_objects $port]]
+  set bterm [$block findBTerm $clock]
+  set pin_box [$bterm getBBox]
+  set location [list [expr {double([$pin_box xCenter]) / $dbu}] [expr {double([$pin_box yCenter]) / $dbu}]]
+  set lag [expr {$core_mean - [register_clock_mean $clock]}]
+  set chain 0
+  while {$lag > $balance_tolerance && $chain < 40} {
+    set inst [insert_buffer -buffer_cell [lindex $balance_cells 0] -net $port_net -location $location \
+      -buffer_name ${clock}_balance -net_name ${clock}_balance]
+    set db_inst [$block findInst [get_full_name $inst]]
+    incr chain
+    # Take the largest cell that does not overshoot, or the smallest
+    foreach cell $balance_cells {
+      $db_inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set next_lag [expr {$core_mean - [register_clock_mean $clock]}]
+      if {$next_lag >= -$balance_tolerance} {
+        break
+      }
+    }
+    set_dont_touch $inst
+    set lag $next_lag
+  }
+  puts [format "Clock %s: %d cells behind the port, mean arrival %.3f ns against %.3f ns for clk" \
+    $clock $chain [register_clock_mean $clock] $core_mean]
+}
+
+# Repair setup at the slow corner, then hold at both corners in both modes
 # Hold into the SRAM inputs needs the 0.1 ns margin at the fast corner.
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.10
+
+# Repair slew and load behind the hold cells
+repair_design
 detailed_placement
 check_placement -verbose
 
 # Report the tree and the slack
 estimate_parasitics -placement
 report_clock_skew
+foreach clock {clk adc_clk pclk} {
+  puts [format "Clock %s: mean register arrival %.3f ns" $clock [register_clock_mean $clock]]
+}
 report_tns
 report_wns
 report_worst_slack -max

@@ -1,92 +1,44 @@
 # ECO stage
+#
+# Repairs what the routed layout still misses on extracted parasitics, then
+# writes the layout and the hand-off views: netlist, abstract, constraints and
+# parasitics.
 
 set ::clock_tree_built 1
 set design_source build/layout/6_final.def
 source flow/load.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-read_spef build/layout/sestri_bf.spef
+set rules $platform_dir/IHP_rcx_patterns.rules
 
-# Collect the nets at the router's last markers
-set marker_nets {}
-set drc_file $layout_dir/5_route_drc.rpt
-if {[file exists $drc_file]} {
-  set channel [open $drc_file]
-  while {[gets $channel line] >= 0} {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ne "PIN" && [$block findNet $name] ne "NULL"} {
-        lappend marker_nets $name
-      }
-    }
-  }
-  close $channel
+# Time the routed layout as it stands
+extract_parasitics -ext_model_file $rules
+proc report_slack {label} {
+  puts [format "ECO, %s: worst setup slack %.3f ns, TNS %.1f ns, worst hold slack %.3f ns" \
+    $label [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 }
-set marker_nets [lsort -unique $marker_nets]
+report_slack "before repair"
 
-# Count what is left to repair
-set setup_slack [worst_slack -max]
-set hold_slack [worst_slack -min]
-puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns, %d nets at router markers" \
-  $setup_slack $hold_slack [llength $marker_nets]]
-
-if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $marker_nets]} {
-  puts "ECO: nothing to repair, the routed layout is kept as it is"
-  write_def $layout_dir/7_eco.def
-  exit
-}
-
-# Record every cell's master, so that touched nets can be found afterwards
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# Repair in place
-# Setup is repaired by sizing within each cell's footprint, which moves no
-# cell and leaves the base layers as they are. The layout has no spare cells,
-# so hold misses still need new delay cells in the filler gaps.
+# Repair in rounds on the routed layout
+# The fillers come out so that new and larger cells find room. Each round
+# sizes and buffers on the extracted wires in both modes, routes the touched
+# nets in detail, extracts again, and is undone if it made timing worse. Slew
+# and load misses behind the hold cells are repaired in the same rounds.
 remove_fillers
-global_route -start_incremental
-if {$setup_slack < 0} {
-  repair_timing -setup -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffering
-}
-if {$hold_slack < 0} {
-  repair_timing -hold -hold_margin 0.05 -match_cell_footprint
-}
-detailed_placement
+flow_repair_routed $rules 0.0 0.05 2
 
-# Reroute the nets of changed cells and of the markers
-set touched [dict create]
-foreach name $marker_nets {
-  dict set touched $name 1
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets rerouted"
-global_route -end_incremental
-detailed_route -output_drc $layout_dir/7_eco_drc.rpt -verbose 1
-
-# Fill again and write the result
+# Fill again and write the layout
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
 source flow/supplies.tcl
 write_def $layout_dir/7_eco.def
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $layout_dir/7_eco.spef
-read_spef $layout_dir/7_eco.spef
-puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns after the repair" \
-  [worst_slack -max] [worst_slack -min]]
+write_verilog $layout_dir/sestri_bf.v
+write_abstract_lef -bloat_occupied_layers $layout_dir/sestri_bf.lef
+write_sdc $layout_dir/sestri_bf.sdc
+
+# Extract and write the parasitics
+# The kit's rules hold one model, so the one file serves every corner.
+extract_parasitics -ext_model_file $rules
+write_spef $layout_dir/sestri_bf.spef
+read_spef $layout_dir/sestri_bf.spef
+report_slack "after repair"

@@ -17,15 +17,26 @@ read_lef $sram_dir/lef/$sram_master.lef
 if {![info exists corners]} {
   set corners {slow fast}
 }
+# Time both modes unless the stage names one
+# Scan shift times every path between the clock domains, which the
+# functional mode leaves to the synchronizers, so its hold misses are
+# repaired alongside the functional ones.
+if {![info exists modes]} {
+  set modes {func shift}
+}
 set corner_views {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 define_corners {*}$corners
+set corner_libraries [dict create]
 foreach corner $corners {
   lassign [dict get $corner_views $corner] cell_view sram_view
-  read_liberty -corner $corner $platform_dir/lib/$cell_view.lib
-  read_liberty -corner $corner $sram_dir/lib/${sram_master}_$sram_view.lib
+  set files [list $platform_dir/lib/$cell_view.lib $sram_dir/lib/${sram_master}_$sram_view.lib]
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+  dict set corner_libraries $corner $files
 }
 
 # Read the netlist or the previous stage
@@ -37,8 +48,22 @@ if {$design_source eq "netlist"} {
 }
 
 # Read constraints and wire values
-read_sdc constraints/func.sdc
+# The functional mode takes the corners' scenes. Every further mode gets a
+# scene at each corner.
+read_sdc -mode func constraints/func.sdc
+foreach mode $modes {
+  if {$mode eq "func"} {
+    continue
+  }
+  read_sdc -mode $mode constraints/$mode.sdc
+  foreach corner $corners {
+    define_scene ${corner}_$mode -mode $mode -liberty [dict get $corner_libraries $corner]
+  }
+}
+set_mode func
 source $platform_dir/setRC.tcl
+source tools/pnr_steps.tcl
+flow_estimate_like_extraction $platform_dir/IHP_rcx_patterns.rules
 
 # Keep signals below TopMetal1 and the clock trunk on Metal4 and Metal5
 set routing_layers {-signal Metal2-Metal5 -clock Metal4-Metal5}
@@ -50,3 +75,14 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 puts "Loaded [llength [$block getInsts]] instances from $design_source"
+
+# Read every mode's constraints again
+# A stage that builds the clock trees reads them anew, so that the clocks
+# are propagated in every mode.
+proc load_mode_constraints {} {
+  global modes
+  foreach mode $modes {
+    read_sdc -mode $mode constraints/$mode.sdc
+  }
+  set_mode func
+}

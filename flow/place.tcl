@@ -31,6 +31,10 @@ if {$step eq "global"} {
   # Lift that for the repair, so that both get a buffer tree, then restore it.
   estimate_parasitics -placement
   unset_case_analysis [get_ports {scan_en test_mode}]
+
+  # Put a buffer on every port, so that the logic behind a port sees one
+  # known driver or load, and the chip's wire to the port meets a single pin.
+  buffer_ports -inputs -outputs
   repair_design
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   set scan_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]

@@ -11,8 +11,23 @@ proc report_line {channel text} {
   puts $channel $text
 }
 
-# Put the double rule on the clock trunk
+# Put the double rule on the clock trunk, and keep the trunk on Metal4 and Metal5
 longlife_assign_trunks
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    set name [$net getName]
+    set found [get_nets -quiet $name]
+    if {![llength $found]} {
+      set found [get_nets -quiet [string map {\\ {}} $name]]
+    }
+    if {[llength $found] != 1} {
+      error "trunk net $name matches [llength $found] nets in the timer"
+    }
+    lappend trunk_nets $found
+  }
+}
+flow_net_layers $trunk_nets Metal4 Metal5
 
 # Leave room on the lower layers for pin access
 # Metal2 carries most of the pin access under the cells, so its capacity is
@@ -58,12 +73,17 @@ report_line $report [format "Global route: worst setup slack %.3f ns, TNS %.1f n
 
 # Repair what the routes detour
 # Congestion in the west region sends some long nets round, which the
-# placement estimate after the tree does not see.
+# placement estimate after the tree does not see. Slew and load are left to
+# the ECO stage, which repairs them on extracted wires: repaired here on the
+# global routes, they took 4,095 buffers, and the routes that followed could
+# no longer cross the SRAM strips. The incremental route may end with
+# overflow against the reduced capacity of Metal2 and Metal3, which the
+# detailed router resolves with the full tracks.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.10
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_line $report [format "Global route, repaired: worst setup slack %.3f ns, TNS %.1f ns, worst hold slack %.3f ns" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]

@@ -5,7 +5,8 @@
 set corner $::env(VIEW_CORNER)
 set corners [list $corner]
 set ::clock_tree_built 1
-set design_source build/layout/6_final.def
+set modes func
+set design_source build/layout/7_eco.def
 source flow/load.tcl
 read_spef build/layout/sestri_bf.spef
 

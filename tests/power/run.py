@@ -34,7 +34,7 @@ def pick_netlist(given):
         if not given.is_file():
             fail(f"netlist {given} does not exist")
         return given.resolve()
-    final = ROOT / "build" / "layout" / "6_final.v"
+    final = ROOT / "build" / "layout" / "sestri_bf.v"
     if final.is_file():
         return final.resolve()
     layout = sorted((ROOT / "build" / "layout").glob("[0-9]_*.v"), key=lambda path: path.stat().st_mtime)
