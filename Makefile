@@ -10,10 +10,12 @@ include tools/power.mk
 
 .PHONY: picture check-floorplan check-stage early bench signoff ci
 
-# Draw the placed layout
-picture: build/layout/3_place.png
+# Draw the placed layout, and the routed layout from its GDS
+picture: build/layout/3_place.png build/layout/sestri_bf.png
 build/layout/%.png: build/layout/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* openroad -exit -no_splash flow/picture.tcl
+build/layout/sestri_bf.png: build/layout/sestri_bf.gds flow/picture_gds.py
+	klayout -zz -rd gds_file=$< -rd png_file=$@ -r flow/picture_gds.py
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: build/layout/3_place.def build/synth/sestri_bf.v
