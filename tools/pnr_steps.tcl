@@ -21,14 +21,20 @@ proc flow_estimate_like_extraction {rules} {
 
 # Build the clock trees
 # Sinks per leaf, the skew bound and the slew at the register clock pins
-# come from the caller. The builder keeps to the plain buffer family.
-proc flow_clock_trees {cluster_size max_skew max_slew} {
+# come from the caller. The builder keeps to the plain buffer family. Given
+# nets, it builds below those alone and leaves the cells above them.
+proc flow_clock_trees {cluster_size max_skew max_slew {nets {}}} {
+  set net_option {}
+  if {[llength $nets]} {
+    set net_option [list -clk_nets $nets]
+  }
   clock_tree_synthesis \
     -sink_clustering_size $cluster_size \
     -max_skew $max_skew \
     -max_slew $max_slew \
     -max_sink_slew $max_slew \
-    -apply_ndr none
+    -apply_ndr none \
+    {*}$net_option
 }
 
 # Keep nets on a range of routing layers
