@@ -55,6 +55,23 @@ foreach gate [lsort -unique [dict values $sram_branch]] {
 # them.
 flow_clock_trees 8 0.30 0.20
 
+# Replace the top of the core tree with the planned trunk
+# The tree builder spans the die from a point in its middle, and its top
+# nets then cross the SRAM strips, where routing has to go round through the
+# channels: on route-4 one such net ran 4.8 mm for 1.3 mm of span and made
+# 1.3 ns of skew. The trunk of the specification replaces them, and the tree
+# builder builds each tap's net anew over the subtrees that it left.
+source flow/clock_trunk.tcl
+set trunk_geometry [trunk_geometry]
+set tap_nets [trunk_build $trunk_geometry]
+foreach name {clock_trunk_root clock_trunk_channel clock_trunk_lower} {
+  set_dont_touch [get_cells $name]
+}
+foreach net $tap_nets {
+  set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
+}
+flow_clock_trees 8 0.30 0.20 [lmap net $tap_nets {trunk_sta_net $net}]
+
 # Buffer the long trunk wires
 # The tree builder bounds the slew at the registers only. The root net spans
 # the die on Metal5, and without repeaters its far loads see about 0.41 ns at
@@ -64,6 +81,8 @@ repair_clock_nets -max_wire_length 1000
 # Time the tree from here on, in every mode
 set ::clock_tree_built 1
 load_mode_constraints
+estimate_parasitics -placement
+trunk_balance $tap_nets 0.05
 
 # Find the capture registers of each SRAM
 # They take the read data port straight, or through a buffer that the

@@ -11,7 +11,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set rules $platform_dir/IHP_rcx_patterns.rules
 
 # Time the routed layout as it stands
+# The constraints are read again once the wires are extracted, so that each
+# port budget counts from the register at the mean clock arrival of this
+# layout, as sign-off picks it, and not from the one nearest the mean of a
+# wireless estimate.
 extract_parasitics -ext_model_file $rules
+load_mode_constraints
 proc report_slack {label} {
   puts [format "ECO, %s: worst setup slack %.3f ns, TNS %.1f ns, worst hold slack %.3f ns" \
     $label [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
