@@ -2,6 +2,9 @@
 
 CHECK_SIMULATE := tools/simulate.sh
 CHECK_NETLIST_WRITER := laypnr -exit -no_splash -threads 2
+# The stage check reads a routed stage's parasitics, which laypnr reads in
+# about a second and openroad in several minutes
+STAGE_CHECKER := laypnr -exit -no_splash -threads 4
 SCAN_LAYOUT ?= build/layout/3_place.def
 SCAN_REPORT ?= build/layout/2_place_global.log
 

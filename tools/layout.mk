@@ -1,7 +1,8 @@
 # Layout with laypnr
 
 LAYOUT_DIR := build/layout
-LAYOUT_SETUP := flow/load.tcl constraints/func.sdc flow/longlife.tcl flow/supplies.tcl
+LAYOUT_SETUP := flow/load.tcl constraints/func.sdc constraints/shift.sdc flow/longlife.tcl flow/supplies.tcl \
+  tools/pnr_steps.tcl
 FLOORPLAN_INPUTS := build/synth/sestri_bf.v $(LAYOUT_SETUP) flow/floorplan.tcl flow/units.tcl \
   flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/scan.tcl flow/grid.tcl
 PLACE_GLOBAL_INPUTS := $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_SETUP) flow/place.tcl flow/scan.tcl
@@ -60,10 +61,10 @@ layout-report: $(LAYOUT_DIR)/3_place.rpt
 # fail where a limit of the specification is missed.
 
 LAYOUT_PIN ?= taskset -c 0-3
-CTS_INPUTS := $(LAYOUT_DIR)/3_place.def $(LAYOUT_SETUP) flow/cts.tcl
+CTS_INPUTS := $(LAYOUT_DIR)/3_place.def $(LAYOUT_SETUP) flow/cts.tcl flow/clock_trunk.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.def $(LAYOUT_SETUP) flow/route.tcl
 FINISH_INPUTS := $(LAYOUT_DIR)/5_route.def $(LAYOUT_SETUP) flow/finish.tcl
-ECO_INPUTS := $(LAYOUT_DIR)/6_final.def $(LAYOUT_SETUP) tools/pnr_steps.tcl flow/eco.tcl
+ECO_INPUTS := $(LAYOUT_DIR)/6_final.def $(LAYOUT_SETUP) flow/eco.tcl
 ECO_VIEWS := $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/sestri_bf.v $(LAYOUT_DIR)/sestri_bf.lef \
   $(LAYOUT_DIR)/sestri_bf.sdc $(LAYOUT_DIR)/sestri_bf.spef
 CLOCK_CHECK := $(LAYOUT_PIN) openroad -exit -no_splash -threads 4

@@ -49,10 +49,13 @@ proc flow_net_layers {nets bottom top} {
 # Repair timing and design limits on the routed layout
 # Each round repairs on extracted parasitics, routes the changed nets in
 # detail, extracts again and is undone if it made timing worse.
-proc flow_repair_routed {rules setup_margin hold_margin rounds} {
+# The slew and load margins, in percent of each limit, go to the repair of
+# design limits within each round.
+proc flow_repair_routed {rules setup_margin hold_margin rounds slew_margin cap_margin} {
   repair_routed_timing \
     -rounds $rounds \
     -setup_margin $setup_margin \
     -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
