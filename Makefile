@@ -8,7 +8,7 @@ include tools/checks.mk
 include tools/equiv.mk
 include tools/power.mk
 
-.PHONY: picture check-floorplan check-stage early bench signoff ci
+.PHONY: picture check-floorplan check-stage early bench signoff ci ci-checks ci-layout ci-placed ci-routed-stage ci-routed-equiv
 
 # Draw the placed layout, and the routed layout from its GDS
 picture: build/layout/3_place.png build/layout/sestri_bf.png
@@ -24,7 +24,7 @@ check-floorplan: build/layout/3_place.def build/synth/sestri_bf.v
 # Hold the newest stage to legal placement, connected supplies and slack
 CHECK_DEF ?= build/layout/3_place.def
 check-stage:
-	CHECK_DEF=$(CHECK_DEF) openroad -exit -no_splash flow/check_stage.tcl
+	CHECK_DEF=$(CHECK_DEF) $(STAGE_CHECKER) flow/check_stage.tcl
 
 # Constraints and taps on the placed design
 early: build/layout/3_place.def
@@ -47,9 +47,25 @@ signoff:
 	exit $$failed
 
 # Continuous integration, as far as the flow reaches
+# The sign-off command's bench, coverage and mutant checks run beside the
+# flow, which goes at full size through detailed routing. The routed layout
+# is then held to legal placement, connected supplies, no router DRC marker
+# and slack that signoff/pending does not list, and proved equal to the RTL.
 ci:
+	$(MAKE) -j2 ci-checks ci-layout
+
+ci-checks:
 	signoff run signoff/sestri_bf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) place layout-report check-floorplan check-stage early
-	$(MAKE) cts route final eco
-	$(MAKE) check-stage CHECK_DEF=build/layout/7_eco.def
-	$(MAKE) equiv EQUIV_DEF=build/layout/7_eco.def
+
+ci-layout:
+	$(MAKE) route
+	$(MAKE) -j3 ci-placed ci-routed-stage ci-routed-equiv
+
+ci-placed:
+	$(MAKE) check-floorplan check-stage early
+
+ci-routed-stage:
+	$(MAKE) check-stage CHECK_DEF=build/layout/5_route.def
+
+ci-routed-equiv:
+	$(MAKE) equiv EQUIV_DEF=build/layout/5_route.def

@@ -92,6 +92,8 @@ if {$routed} {
 set parasitics $layout_dir/$stage.spef
 if {$routed && [file exists $parasitics]} {
   read_spef $parasitics
+  # Count the port budgets from the mean clock arrival on these wires
+  load_mode_constraints
 } elseif {$routed} {
   check parasitics 0 "no $parasitics for the routed stage"
 } else {

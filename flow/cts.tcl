@@ -70,7 +70,7 @@ foreach name {clock_trunk_root clock_trunk_channel clock_trunk_lower} {
 foreach net $tap_nets {
   set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
 }
-flow_clock_trees 8 0.30 0.20 [lmap net $tap_nets {trunk_sta_net $net}]
+flow_clock_trees 8 0.20 0.20 [lmap net $tap_nets {trunk_sta_net $net}]
 
 # Buffer the long trunk wires
 # The tree builder bounds the slew at the registers only. The root net spans
@@ -316,7 +316,9 @@ foreach clock {adc_clk pclk} {
 
 # Repair setup at the slow corner, then hold at both corners in both modes
 # Hold into the SRAM inputs needs the 0.1 ns margin at the fast corner.
-repair_timing -setup -setup_margin 0.0
+# Setup keeps 0.15 ns in hand for the 12% of extra wire capacitance with which
+# sign-off extracts the slow corner.
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.10
 
 # Repair slew and load behind the hold cells
@@ -337,4 +339,6 @@ report_worst_slack -min
 puts [format "Worst setup slack %.3f ns, TNS %.1f ns, worst hold slack %.3f ns" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
+# Join the supply pins of the cells that this stage made
+source flow/supplies.tcl
 write_def $layout_dir/4_cts.def

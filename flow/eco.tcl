@@ -29,8 +29,13 @@ report_slack "before repair"
 # sizes and buffers on the extracted wires in both modes, routes the touched
 # nets in detail, extracts again, and is undone if it made timing worse. Slew
 # and load misses behind the hold cells are repaired in the same rounds.
+# Sign-off extracts the slow corner with 12% more capacitance than the kit's
+# nominal rules, which this extraction uses (sign-off's parasitics note), so
+# the repair keeps 0.20 ns of setup slack, 12% of each slew limit and 15% of
+# each load limit in hand: on route-5 the flow's +0.08 ns read -0.13 ns in
+# sign-off.
 remove_fillers
-flow_repair_routed $rules 0.0 0.05 2
+flow_repair_routed $rules 0.20 0.05 4 12 15
 
 # Fill again and write the layout
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -80,7 +80,9 @@ report_line $report [format "Global route: worst setup slack %.3f ns, TNS %.1f n
 # overflow against the reduced capacity of Metal2 and Metal3, which the
 # detailed router resolves with the full tracks.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0
+# Setup keeps 0.15 ns in hand for the 12% of extra wire capacitance with
+# which sign-off extracts the slow corner.
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -112,6 +114,7 @@ report_line $report "Detailed route: $markers router DRC markers"
 set antenna_count [check_antennas]
 report_line $report "Detailed route: $antenna_count antenna violations"
 
+source flow/supplies.tcl
 write_def $layout_dir/5_route.def
 
 # Time on the extracted wires

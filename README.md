@@ -47,12 +47,14 @@ The test command is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, then the flow at full size (synthesis, floorplan, placement, clock
-tree, routing, final layout, ECO), the floorplan and scan target check, the
-stage check (legal placement, connected supplies, router DRC markers and
-slack, failing on anything that signoff/pending does not list), the sign-off
-command's early checks on the placed design and the equivalence check of the
-ECO layout against the RTL. `.ci/run` installs what it needs and calls it.
+checks beside the flow at full size (synthesis, floorplan, placement, clock
+tree, global and detailed routing). The routed layout is then held to legal
+placement, connected supplies, no router DRC marker and slack that
+signoff/pending does not list, and proved equal to the RTL; the placed
+layout is held to the floorplan and scan targets and to the sign-off
+command's early checks. `.ci/run` installs what it needs and calls it. The
+ECO stage, the GDS and the whole sign-off run are left to `make signoff`,
+which takes about an hour.
 
 `make signoff` rebuilds everything to GDS and runs the project's own checks
 (clock trunks, clock slew, insertion delay and skew, scan shift, four-state
