@@ -57,7 +57,7 @@ layout-report: $(LAYOUT_DIR)/3_place.rpt
 # Clock tree, routing, final layout and ECO with laypnr
 #
 # Each stage reads the DEF of the one before. The clock checks read the final
-# layout and its parasitics in openroad, one corner and mode a session, and
+# layout and its parasitics in laypnr, one corner and mode a session, and
 # fail where a limit of the specification is missed.
 
 LAYOUT_PIN ?= taskset -c 0-3
@@ -67,7 +67,7 @@ FINISH_INPUTS := $(LAYOUT_DIR)/5_route.def $(LAYOUT_SETUP) flow/finish.tcl
 ECO_INPUTS := $(LAYOUT_DIR)/6_final.def $(LAYOUT_SETUP) flow/eco.tcl
 ECO_VIEWS := $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/sestri_bf.v $(LAYOUT_DIR)/sestri_bf.lef \
   $(LAYOUT_DIR)/sestri_bf.sdc $(LAYOUT_DIR)/sestri_bf.spef
-CLOCK_CHECK := $(LAYOUT_PIN) openroad -exit -no_splash -threads 4
+CLOCK_CHECK := $(LAYOUT_PIN) laypnr -exit -no_splash -threads 4
 CLOCK_CORNERS := slow typical fast
 CLOCK_MODES := func shift
 
