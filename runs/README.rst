@@ -96,9 +96,46 @@ before the tree, and DRC is not counted before detailed routing.
      - 0
      - after the lane change of the apodization index
 
-Slack of route-2 and route-3 is the flow's own extraction at the slow corner; slack of
-signoff-1 is the sign-off command's, and its hold figure is the worst over
-both modes (functional hold at the fast corner is +0.039 ns). The global
+   * - route-4
+     - 2
+     - ECO on the routed layout
+     - +0.242
+     - 0.0
+     - +0.073
+     - 33,641
+     - 0
+     - both modes in every stage, stock tree
+   * - route-5
+     - 2
+     - ECO on the routed layout
+     - +0.081
+     - 0.0
+     - +0.086
+     - 25,899
+     - 0
+     - planned clock trunk
+   * - route-6
+     - 2
+     - ECO on the routed layout
+     - +0.241
+     - 0.0
+     - +0.092
+     - 25,257
+     - 0
+     - 163,263 placed cells, 71.2% of 6.39 mm2
+   * - signoff-2
+     - 2
+     - whole sign-off of route-6
+     - -0.746
+     - -1.277
+     - +0.027
+     - n/a
+     - 0
+     - 27 passed, slack and electrical open
+
+Slack of route-2 to route-6 is the flow's own extraction at the slow corner; slack of
+signoff-1 and signoff-2 is the sign-off command's, and its hold figure is the worst over
+both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
 layer adjustments; detailed routing ended with no marker.
 
@@ -109,3 +146,5 @@ Records:
 * `Bench, coverage and mutants <verification.rst>`_
 * `First whole sign-off run <signoff-1.rst>`_ (route-2 and signoff-1)
 * `Route after the sign-off fixes <route-3.rst>`_ (route-3)
+* `Both modes and the planned clock trunk <route-4-6.rst>`_ (route-4 to route-6)
+* `Second whole sign-off run <signoff-2.rst>`_ (signoff-2, on route-6)

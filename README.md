@@ -8,34 +8,43 @@ transmit, one sample of every line per 25 core cycles. The block is one flat
 level, `sestri_bf`, on IHP SG13G2 at 125 MHz for the long-life grade, and it
 is built at two lines (`NUM_LINES = 2`, see [runs/size.rst](runs/size.rst)).
 
-![Placed layout, run place-2c](runs/place-2c.png)
+![Routed layout of route-6, Metal1 to Metal5](runs/route-6.png)
 
-The design is **not signed off**. It has been taken at full size through
-placement, clock tree, routing, an ECO stage, GDS and one whole run of the
-sign-off command (signoff-1, on the layout of commit `f3dd9b9`), which passed
-22 checks, DRC and LVS among them, and failed 8. Every miss is listed in
+The design is **not signed off**. The last whole run of the sign-off command
+(signoff-2, on the layout of commit `bd2a072`, run with `--record`) passed
+27 checks, DRC, LVS, IR drop, equivalence, gate simulation, crossings and
+clocks among them, and left two open: setup at the slow corner misses by
+0.746 ns on two endpoints, and 1,627 pins exceed the 0.8 ns slew limit. Both
+come from nets whose loads sit on both sides of the middle SRAM strips and
+whose routes go round them. Every miss is listed in
 [signoff/pending](signoff/pending) and recorded in
-[runs/signoff-1.rst](runs/signoff-1.rst). The RTL is not frozen yet.
+[runs/signoff-2.rst](runs/signoff-2.rst).
+
+**RTL freeze.** The RTL is frozen at commit `8e9a24a`, the last change to
+`rtl/`, which the first whole sign-off run called for (setup on the
+apodization path). The outline that it fixes: core 2825.76 x 2260.44 um,
+die 2845.92 x 2290.68 um, 6,519,092 um2, from 62% starting utilization of
+the scan netlist's standard cells and the twelve SRAMs, at 1.25:1. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner, long-life set-up | 8.0 ns, slack >= 0 | -0.585 ns, 22 endpoints (the path is changed since; placed slack after the change +0.272 ns) | signoff-1 |
-| Hold, functional mode | slack >= 0 | +0.039 ns (fast corner) | signoff-1 |
-| Hold, scan shift mode | slack >= 0 | -3.22 ns on 251 paths between clock domains | signoff-1, open |
-| Throughput | at most 25 cycles per line sample | 25.000 | bench workload |
+| Core clock setup, slow corner, long-life set-up | 8.0 ns, slack >= 0 | -0.746 ns on 2 endpoints (apodization table to one lane, routed round the strips); all other endpoints met | signoff-2, open |
+| Hold, functional and scan shift modes | slack >= 0 | +0.027 ns (fast corner, both modes) | signoff-2 |
+| Throughput | at most 25 cycles per line sample | 25.000 | signoff-2 bench |
 | Latency, last row read to output | at most 9 cycles | 8 cycles (RTL assertion, every run) | bench |
-| Size | about 105,000 cells planned, ceiling 210,000 | 140,633 synthesized at two lines | signoff-1 |
-| Outline | 1.25:1 at 62% starting utilization | core 2825.76 x 2260.44 um, 61.9% | place-2c |
-| Data transition | 0.8 ns | 1,486 pins over at the slow corner | signoff-1, open |
-| Clock transition | 0.4 ns at every tree pin | 0.460 ns on a scratch layout; register clock pins 185.7 ps at the typical corner against 150 ps | open |
-| Clock insertion delay and skew | 3.0 ns and 0.6 ns | 3.98 ns and 0.61 ns | signoff-1, open |
-| Clock trunks on Metal4 and Metal5, double rule | every trunk net | 213 of 695 nets miss | route-2, open |
-| Idle standard-cell power | at most 15% of full load | 6.62% (8.68 mW idle, 130.98 mW workload, routed netlist with extracted parasitics, typical corner) | route-3 |
-| Static IR drop | at most 2% per rail | not measured (feed point error) | signoff-1, open |
-| DRC and LVS | clean | 0 markers, LVS clean | signoff-1 |
-| Sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF FAIL, 22 passed, 8 failed | signoff-1 |
+| Size | about 105,000 cells planned, ceiling 210,000 | 141,075 synthesized at two lines, 163,263 placed | signoff-2 |
+| Outline | 1.25:1 at 62% starting utilization | core 2825.76 x 2260.44 um (61.9% at the floorplan), 71.2% placed | signoff-2 |
+| Data transition | 0.8 ns | 1,627 pins over at the slow corner, worst 4.35 ns; 2 pins over the load limit | signoff-2, open |
+| Clock transition | 0.4 ns at every tree pin, each corner and mode | 0.515 ns at 4 pins of the adc_clk and pclk balance chains (slow corner); register clock pins 108.6 ps at the typical corner | signoff-2 own check, open |
+| Clock insertion delay and skew | 3.0 ns and 0.6 ns | 2.827 ns latest register, 0.839 ns skew | signoff-2 own check, skew open |
+| Clock trunks on Metal4 and Metal5, double rule | every trunk net | 21 of 748 nets with single-width or single-spacing segments | signoff-2 own check, open |
+| Idle standard-cell power | at most 15% of full load | 5.66% (9.64 mW idle, 170.39 mW workload, typical corner, extracted) | signoff-2 own check |
+| Static IR drop | at most 2% per rail | 0.092% | signoff-2 |
+| DRC and LVS | clean | 0 markers, LVS clean | signoff-2 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF FAIL: 27 passed, slack and electrical open | signoff-2 |
 
 Figures come from the runs named, each with its row in
 [runs/README.rst](runs/README.rst) and its record.
