@@ -35,6 +35,47 @@ report_slack "before repair"
 # each load limit in hand: on route-5 the flow's +0.08 ns read -0.13 ns in
 # sign-off.
 remove_fillers
+
+# Drive the wire from each balance chain to its tree with a buffer
+# The last delay cell of the adc_clk and pclk balance chains stands beside
+# the port and drove the wire to the tree's root itself: 0.515 ns of slew at
+# the root's input at the slow corner on route-6, against 0.4 ns. A buffer
+# beside that cell now drives the wire, and the two nets are routed again.
+global_route -start_incremental
+set chain_nets {}
+foreach clock {adc_clk pclk} {
+  set net [[$block findBTerm $clock] getNet]
+  while {1} {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+    if {[llength $loads] != 1 || ![string match ${clock}_balance* [[[lindex $loads 0] getInst] getName]]} {
+      break
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match ${clock}_balance* [[$driver getInst] getName]]} {
+    error "ECO: no balance chain behind the $clock port"
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets [$net getName]]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${clock}_chain_drive -net_name ${clock}_chain_drive]
+  set_dont_touch $buffer
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+  lappend chain_nets $net [[$buffer_inst findITerm X] getNet]
+  puts "ECO: [$buffer_inst getName] drives the $clock tree from [[$driver getInst] getName]"
+}
+detailed_placement
+source flow/supplies.tcl
+foreach net $chain_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $layout_dir/7_eco_drc.rpt -verbose 1
+
 flow_repair_routed $rules 0.20 0.05 4 12 15
 
 # Fill again and write the layout
