@@ -133,8 +133,27 @@ before the tree, and DRC is not counted before detailed routing.
      - 0
      - 27 passed, slack and electrical open
 
-Slack of route-2 to route-6 is the flow's own extraction at the slow corner; slack of
-signoff-1 and signoff-2 is the sign-off command's, and its hold figure is the worst over
+   * - route-6e
+     - 2
+     - ECO on route-6's routed layout
+     - +0.236
+     - 0.0
+     - +0.099
+     - n/a
+     - 0
+     - 164,477 placed cells, 71.4% of 6.39 mm2
+   * - signoff-3
+     - 2
+     - whole sign-off of route-6e
+     - -0.180
+     - -0.228
+     - -0.021
+     - n/a
+     - 0
+     - SIGNOFF OPEN: 27 passed, slack and electrical open
+
+Slack of route-2 to route-6e is the flow's own extraction at the slow corner; slack of
+signoff-1 to signoff-3 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
 layer adjustments; detailed routing ended with no marker.
@@ -146,5 +165,6 @@ Records:
 * `Bench, coverage and mutants <verification.rst>`_
 * `First whole sign-off run <signoff-1.rst>`_ (route-2 and signoff-1)
 * `Route after the sign-off fixes <route-3.rst>`_ (route-3)
-* `Both modes and the planned clock trunk <route-4-6.rst>`_ (route-4 to route-6)
+* `Both modes and the planned clock trunk <route-4-7.rst>`_ (route-4 to route-7)
 * `Second whole sign-off run <signoff-2.rst>`_ (signoff-2, on route-6)
+* `Third whole sign-off run <signoff-3.rst>`_ (signoff-3, on route-6e)

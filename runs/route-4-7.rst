@@ -156,3 +156,53 @@ goes round through the west region. The repair of the routed layout adds
 repeaters along these routes, but the rounds that add most of them leave
 routing markers and are undone. A split of these nets' buffer trees in the
 west region, one branch for each band, would take them off the strips.
+
+route-7 (stopped)
+-----------------
+
+route-7 tried two more changes on top of route-6, and was stopped in
+detailed routing:
+
+* Each clock gate's registers were levelled against the mean arrival of
+  clk after the setup repair of the clock stage: late branches took their
+  clock from the buffer above (or from the trunk, where the nets above were
+  full), early ones got delay cells. By the estimate this brought the clk
+  arrivals to 2.163 to 2.758 ns (0.595 ns). But the setup repair had made
+  the transmit engines' branch late on purpose (+0.687 ns from the mean) to
+  close the engine step; levelling it left setup at -0.113 ns after the
+  tree and -0.687 ns on the global routes.
+* Slew and load were repaired on the global routes again, with the
+  sign-off margins: 2,927 buffers in 2,358 nets, after which the global
+  route's repaired setup was -0.486 ns and detailed routing was still
+  clearing thousands of shorts after ten minutes.
+
+Neither change was kept. The clk skew of 0.84 ns follows from that useful
+skew on the engine step and from the capture branches of groups 1 and 3,
+and the slew misses from the routes round the strips.
+
+route-6e: the ECO stage on route-6
+----------------------------------
+
+route-6e keeps route-6's routed database (``6_final.def``) and runs the ECO
+stage of commit ``c44b78d`` on it. Before the repair rounds, a ``sg13g2_buf_8``
+beside the last delay cell of each of the adc_clk and pclk balance chains
+takes over the wire to the tree's root, which the delay cell drove with
+0.515 ns of slew at the slow corner (limit 0.4 ns); the two nets are routed
+again in detail (no marker).
+
+Figures of route-6e, the flow's own extraction at the slow corner:
+
+* before the repair rounds: pins at or over a limit 1,406 (margins counted),
+  hold -0.003 ns after the new buffers; after four rounds (all kept): setup
+  +0.236 ns, hold +0.099 ns, 75 pins at or over a limit
+* own checks (``make -k clock-checks scan-shift reset-x power equiv`` on
+  ``7_eco.def``): clock slew passes at every tree pin at all three corners
+  in both modes; clk insertion 1.996 to 2.839 ns, skew 0.842 ns (fails,
+  limit 0.6 ns); adc_clk 1.877 to 2.004 ns and pclk 2.153 to 2.169 ns, now
+  0.47 and 0.22 ns ahead of clk's mean, which hold repair covers; scan
+  shift, reset, equivalence (152 s) and idle power (5.65%) pass
+* trunk rule: 50 of 750 trunk nets fail, against 21 on route-6. Besides
+  single-width segments, the repair rounds rerouted 29 trunk nets partly on
+  Metal2 and Metal3 (476 wire and via shapes away from the pins), because
+  the layer range that the routing stage gives the trunk nets is not kept
+  in the layout file.
