@@ -30,11 +30,30 @@ report_slack "before repair"
 # nets in detail, extracts again, and is undone if it made timing worse. Slew
 # and load misses behind the hold cells are repaired in the same rounds.
 # Sign-off extracts the slow corner with 12% more capacitance than the kit's
-# nominal rules, which this extraction uses (sign-off's parasitics note), so
-# the repair keeps 0.20 ns of setup slack, 12% of each slew limit and 15% of
-# each load limit in hand: on route-5 the flow's +0.08 ns read -0.13 ns in
-# sign-off.
+# nominal rules, which this extraction uses, and the fast corner with 12%
+# less (sign-off's parasitics note), so the repair keeps 0.25 ns of setup
+# slack, 0.15 ns of hold slack, 12% of each slew limit and 15% of each load
+# limit in hand: on route-6e the flow's +0.236 ns setup and +0.099 ns hold
+# read -0.180 ns and -0.021 ns in sign-off.
 remove_fillers
+
+# Keep the trunk on Metal4 and Metal5 in the routing of this stage
+# The layer range of the routing stage is not kept in the layout file, and
+# without it the repair rounds rerouted 29 trunk nets on Metal2 and Metal3.
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    set found [get_nets -quiet [$net getName]]
+    if {![llength $found]} {
+      set found [get_nets -quiet [string map {\\ {}} [$net getName]]]
+    }
+    if {[llength $found] != 1} {
+      error "ECO: trunk net [$net getName] matches [llength $found] nets in the timer"
+    }
+    lappend trunk_nets $found
+  }
+}
+flow_net_layers $trunk_nets Metal4 Metal5
 
 # Drive the wire from each balance chain to its tree with a buffer
 # The last delay cell of the adc_clk and pclk balance chains stands beside
@@ -76,7 +95,7 @@ foreach net $chain_nets {
 global_route -end_incremental
 detailed_route -output_drc $layout_dir/7_eco_drc.rpt -verbose 1
 
-flow_repair_routed $rules 0.20 0.05 4 12 15
+flow_repair_routed $rules 0.25 0.15 4 12 15
 
 # Fill again and write the layout
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
