@@ -152,8 +152,27 @@ before the tree, and DRC is not counted before detailed routing.
      - 0
      - SIGNOFF OPEN: 27 passed, slack and electrical open
 
-Slack of route-2 to route-6e is the flow's own extraction at the slow corner; slack of
-signoff-1 to signoff-3 is the sign-off command's, and its hold figure is the worst over
+   * - route-6f
+     - 2
+     - ECO on route-6's routed layout
+     - +0.231
+     - 0.0
+     - +0.153
+     - n/a
+     - 0
+     - 170,593 placed cells, 72.4% of 6.39 mm2
+   * - signoff-4
+     - 2
+     - whole sign-off of route-6f
+     - -0.295
+     - -0.425
+     - +0.108
+     - n/a
+     - 0
+     - SIGNOFF OPEN: 27 passed, slack and electrical open
+
+Slack of route-2 to route-6f is the flow's own extraction at the slow corner; slack of
+signoff-1 to signoff-4 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
 layer adjustments; detailed routing ended with no marker.
@@ -168,3 +187,4 @@ Records:
 * `Both modes and the planned clock trunk <route-4-7.rst>`_ (route-4 to route-7)
 * `Second whole sign-off run <signoff-2.rst>`_ (signoff-2, on route-6)
 * `Third whole sign-off run <signoff-3.rst>`_ (signoff-3, on route-6e)
+* `Fourth whole sign-off run <signoff-4.rst>`_ (signoff-4, on route-6f)

@@ -206,3 +206,14 @@ Figures of route-6e, the flow's own extraction at the slow corner:
   Metal2 and Metal3 (476 wire and via shapes away from the pins), because
   the layer range that the routing stage gives the trunk nets is not kept
   in the layout file.
+
+route-6f: the ECO stage of commit ``7bdfdc1`` on route-6
+--------------------------------------------------------
+
+The ECO stage now sets the trunk nets' Metal4 to Metal5 range again before
+it routes, and keeps 0.25 ns of setup and 0.15 ns of hold in hand. On
+route-6's routed database its rounds reached 0 pins past a limit by their
+own count (183 after round 1, 11 after round 2), +0.231 ns setup and
++0.153 ns hold. Own checks: clock slew met everywhere, clk skew 0.838 ns,
+36 of 750 trunk nets off the rule, scan shift, reset, equivalence and idle
+power (5.65%) pass. Sign-off of this layout is signoff-4.

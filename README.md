@@ -8,19 +8,18 @@ transmit, one sample of every line per 25 core cycles. The block is one flat
 level, `sestri_bf`, on IHP SG13G2 at 125 MHz for the long-life grade, and it
 is built at two lines (`NUM_LINES = 2`, see [runs/size.rst](runs/size.rst)).
 
-![Routed layout of route-6e, Metal1 to Metal5](runs/route-6e.png)
+![Routed layout of route-6f, Metal1 to Metal5](runs/route-6f.png)
 
 The design is **not signed off**. The last whole run of the sign-off command
-(signoff-3, run with `--record` on route-6e, the layout that commit
-`c44b78d` builds) ended in SIGNOFF OPEN: 27 checks passed, DRC, LVS, IR
-drop, equivalence, gate simulation, crossings and clocks among them, and
-the two that failed are on the pending list: setup at the slow corner
-misses by 0.180 ns on two endpoints, hold at the fast corner by 0.021 ns on
-five, and 842 pins exceed the 0.8 ns slew limit. The setup and slew misses
-come from nets whose loads sit on both sides of the middle SRAM strips and
-whose routes go round them. Every miss is listed in
-[signoff/pending](signoff/pending) and recorded in
-[runs/signoff-3.rst](runs/signoff-3.rst).
+(signoff-4, run with `--record` on route-6f, the layout that commit
+`7bdfdc1` builds) ended in SIGNOFF OPEN: 27 checks passed, DRC, LVS, IR
+drop, equivalence, gate simulation, crossings, clocks and hold in both
+modes among them, and the two that failed are on the pending list: setup
+at the slow corner misses by 0.295 ns on two endpoints, and 658 pins exceed
+the 0.8 ns slew limit. Both come from nets whose loads sit on both sides of
+the middle SRAM strips and whose routes go round them. Every miss is listed
+in [signoff/pending](signoff/pending) and recorded in
+[runs/signoff-4.rst](runs/signoff-4.rst).
 
 **RTL freeze.** The RTL is frozen at commit `8e9a24a`, the last change to
 `rtl/`, which the first whole sign-off run called for (setup on the
@@ -33,20 +32,20 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner, long-life set-up | 8.0 ns, slack >= 0 | -0.180 ns on 2 endpoints (apodization table to one lane, routed round the strips); all other endpoints met | signoff-3, open |
-| Hold, functional and scan shift modes | slack >= 0 | -0.021 ns on 5 endpoints at the fast corner (scan inputs between delay engines); met at the slow and typical corners | signoff-3, open |
-| Throughput | at most 25 cycles per line sample | 25.000 | signoff-3 bench |
+| Core clock setup, slow corner, long-life set-up | 8.0 ns, slack >= 0 | -0.295 ns on 2 endpoints (apodization table to one lane, routed round the strips); all other endpoints met | signoff-4, open |
+| Hold, functional and scan shift modes | slack >= 0 | +0.108 ns (fast corner, both modes) | signoff-4 |
+| Throughput | at most 25 cycles per line sample | 25.000 | signoff-4 bench |
 | Latency, last row read to output | at most 9 cycles | 8 cycles (RTL assertion, every run) | bench |
-| Size | about 105,000 cells planned, ceiling 210,000 | 141,075 synthesized at two lines, 164,477 placed | signoff-3 |
-| Outline | 1.25:1 at 62% starting utilization | core 2825.76 x 2260.44 um (61.9% at the floorplan), 71.4% placed | signoff-3 |
-| Data transition | 0.8 ns | 842 pins over at the slow corner, worst 3.11 ns; load limit met | signoff-3, open |
-| Clock transition | 0.4 ns at every tree pin, each corner and mode | met at every pin (own check); register clock pins 106.4 ps at the typical corner | route-6e own check, signoff-3 |
-| Clock insertion delay and skew | 3.0 ns and 0.6 ns | 2.839 ns latest register, 0.842 ns skew (sign-off's own count 0.891 ns) | route-6e own check, skew open |
-| Clock trunks on Metal4 and Metal5, double rule | every trunk net | 50 of 750 nets miss (single-width or single-spacing segments; 29 nets rerouted partly on Metal2 and Metal3 by the ECO rounds) | route-6e own check, open |
-| Idle standard-cell power | at most 15% of full load | 5.65% (typical corner, extracted) | route-6e own check |
-| Static IR drop | at most 2% per rail | 0.107% | signoff-3 |
-| DRC and LVS | clean | 0 markers, LVS clean | signoff-3 |
-| Sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF OPEN: 27 passed, slack and electrical open | signoff-3 |
+| Size | about 105,000 cells planned, ceiling 210,000 | 141,075 synthesized at two lines, 170,593 placed | signoff-4 |
+| Outline | 1.25:1 at 62% starting utilization | core 2825.76 x 2260.44 um (61.9% at the floorplan), 72.4% placed | signoff-4 |
+| Data transition | 0.8 ns | 658 pins over at the slow corner, worst 3.12 ns; load limit met | signoff-4, open |
+| Clock transition | 0.4 ns at every tree pin, each corner and mode | met at every pin; register clock pins 105.3 ps at the typical corner | route-6f own check, signoff-4 |
+| Clock insertion delay and skew | 3.0 ns and 0.6 ns | 2.831 ns latest register, 0.838 ns skew (sign-off's own count 0.880 ns) | route-6f own check, skew open |
+| Clock trunks on Metal4 and Metal5, double rule | every trunk net | 36 of 750 nets miss (single-width or single-spacing segments where the global router dropped the rule) | route-6f own check, open |
+| Idle standard-cell power | at most 15% of full load | 5.65% (typical corner, extracted) | route-6f own check |
+| Static IR drop | at most 2% per rail | 0.104% | signoff-4 |
+| DRC and LVS | clean | 0 markers, LVS clean | signoff-4 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF OPEN: 27 passed, slack and electrical open | signoff-4 |
 
 Figures come from the runs named, each with its row in
 [runs/README.rst](runs/README.rst) and its record.
