@@ -6,6 +6,8 @@ if {[info exists ::env(CHECK_DEF)]} {
   set design_source $::env(CHECK_DEF)
 }
 set corners slow
+# No constraints: this script reads no timing
+set modes {}
 source flow/load.tcl
 
 set passed 0

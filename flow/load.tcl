@@ -50,7 +50,10 @@ if {$design_source eq "netlist"} {
 # Read constraints and wire values
 # The functional mode takes the corners' scenes. Every further mode gets a
 # scene at each corner.
-read_sdc -mode func constraints/func.sdc
+# A script that reads no timing sets modes to an empty list and skips them.
+if {[llength $modes] > 0} {
+  read_sdc -mode func constraints/func.sdc
+}
 foreach mode $modes {
   if {$mode eq "func"} {
     continue
@@ -60,7 +63,9 @@ foreach mode $modes {
     define_scene ${corner}_$mode -mode $mode -liberty [dict get $corner_libraries $corner]
   }
 }
-set_mode func
+if {[llength $modes] > 0} {
+  set_mode func
+}
 source $platform_dir/setRC.tcl
 source tools/pnr_steps.tcl
 flow_estimate_like_extraction $platform_dir/IHP_rcx_patterns.rules
