@@ -322,7 +322,11 @@ repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.10
 
 # Repair slew and load behind the hold cells
+# As at placement, the functional constraints' hold on scan_en and test_mode
+# is lifted for this repair, so that their nets are held to the limits too.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 

@@ -66,7 +66,23 @@ foreach mode $modes {
 if {[llength $modes] > 0} {
   set_mode func
 }
+# Wire values for estimates, with the kit's via resistances
+# The platform's script sets every via to a tenth of the technology LEF's
+# resistance (2 ohms for Via1 to Via4, against 20), in kilohms. Estimates
+# and extraction take each cut layer's resistance from there, and the final
+# layout is judged on the kit's values, so each cut layer gets back the value
+# that its LEF gives.
+set tech_db [ord::get_db_tech]
+set cut_resistance [dict create]
+foreach layer [$tech_db getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    dict set cut_resistance [$layer getName] [$layer getResistance]
+  }
+}
 source $platform_dir/setRC.tcl
+dict for {name resistance} $cut_resistance {
+  set_layer_rc -via $name -resistance [expr {$resistance / 1000.0}]
+}
 source tools/pnr_steps.tcl
 flow_estimate_like_extraction $platform_dir/IHP_rcx_patterns.rules
 
