@@ -97,6 +97,66 @@ detailed_route -output_drc $layout_dir/7_eco_drc.rpt -verbose 1
 
 flow_repair_routed $rules 0.25 0.15 4 12 15
 
+# Repair slew and load on the scan_en and test_mode nets
+# Both modes hold these ports constant, so the repair rounds leave their
+# nets out, although their slew and load are held to the limits like any
+# other's: on route-8 36 pins of these nets read up to 1.70 ns of slew at
+# the slow corner. The functional hold is lifted for one repair of design
+# limits on the extracted wires; the new and resized cells are legalized
+# with every other cell locked, and only the nets that they touch are routed
+# again.
+set_mode func
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -violators -format end
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -slew_margin 12 -cap_margin 15
+set changed_insts {}
+set changed_names [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed_insts $inst
+    dict set changed_names $name 1
+  }
+}
+puts "ECO: [llength $changed_insts] cells new or resized on the test nets"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+source flow/supplies.tcl
+set changed_nets [dict create]
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $layout_dir/7_eco_drc.rpt -verbose 1
+extract_parasitics -ext_model_file $rules
+report_check_types -max_slew -max_capacitance -violators -format end
+load_mode_constraints
+
 # Fill again and write the layout
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement
