@@ -171,7 +171,26 @@ before the tree, and DRC is not counted before detailed routing.
      - 0
      - SIGNOFF OPEN: 27 passed, slack and electrical open
 
-Slack of route-2 to route-6f is the flow's own extraction at the slow corner; slack of
+   * - route-8
+     - 2
+     - ECO on the routed layout
+     - +0.229
+     - 0.0
+     - +0.151
+     - 12,404
+     - 0
+     - the kit's via resistances
+   * - route-8b
+     - 2
+     - ECO of the test nets on route-8
+     - +0.229
+     - 0.0
+     - +0.151
+     - n/a
+     - 0
+     - sign-off slack +0.059 ns, electrical met (--only run)
+
+Slack of route-2 to route-8b is the flow's own extraction at the slow corner; slack of
 signoff-1 to signoff-4 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
@@ -188,3 +207,4 @@ Records:
 * `Second whole sign-off run <signoff-2.rst>`_ (signoff-2, on route-6)
 * `Third whole sign-off run <signoff-3.rst>`_ (signoff-3, on route-6e)
 * `Fourth whole sign-off run <signoff-4.rst>`_ (signoff-4, on route-6f)
+* `The kit's via resistances <route-8.rst>`_ (route-8 and route-8b)
