@@ -190,8 +190,18 @@ before the tree, and DRC is not counted before detailed routing.
      - 0
      - sign-off slack +0.059 ns, electrical met (--only run)
 
+   * - signoff-5
+     - 2
+     - whole sign-off of route-8b
+     - +0.059
+     - 0.0
+     - +0.157
+     - n/a
+     - 0
+     - SIGNOFF FAIL: 28 passed, clocks failed on one register clock pin
+
 Slack of route-2 to route-8b is the flow's own extraction at the slow corner; slack of
-signoff-1 to signoff-4 is the sign-off command's, and its hold figure is the worst over
+signoff-1 to signoff-5 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
 layer adjustments; detailed routing ended with no marker.
@@ -208,3 +218,4 @@ Records:
 * `Third whole sign-off run <signoff-3.rst>`_ (signoff-3, on route-6e)
 * `Fourth whole sign-off run <signoff-4.rst>`_ (signoff-4, on route-6f)
 * `The kit's via resistances <route-8.rst>`_ (route-8 and route-8b)
+* `Fifth whole sign-off run <signoff-5.rst>`_ (signoff-5, on route-8b)

@@ -8,20 +8,19 @@ transmit, one sample of every line per 25 core cycles. The block is one flat
 level, `sestri_bf`, on IHP SG13G2 at 125 MHz for the long-life grade, and it
 is built at two lines (`NUM_LINES = 2`, see [runs/size.rst](runs/size.rst)).
 
-![Routed layout of route-6f, Metal1 to Metal5](runs/route-6f.png)
+![Routed layout of route-8b, Metal1 to Metal5](runs/route-8b.png)
 
-The design is **not signed off**. The last whole run of the sign-off command
-(signoff-4, run with `--record` on route-6f, the layout that commit
-`7bdfdc1` builds) ended in SIGNOFF OPEN: 27 checks passed, and slack and
-electrical failed. Their cause was found since: the flow estimated and
-extracted vias at a tenth of the kit's resistance, and its timer leaves the
-constant scan_en and test_mode nets out of the slew check. On route-8b, the
-layout that commit `9895aec` builds, the sign-off command's slack and
-electrical checks both pass (`--only parasitics,slack,electrical`: setup
-+0.059 ns, hold +0.157 ns, no pin over a limit); a whole run on it has not
-been recorded yet. Two of the project's own clock checks fail there:
-insertion delay and skew, and the double rule on the trunk nets. Every
-miss is listed in [signoff/pending](signoff/pending) and recorded in
+The design is **not signed off**. The last whole run of the sign-off command,
+signoff-5 (run with `--record` on route-8b, the layout that commit `9895aec`
+builds), ended in SIGNOFF FAIL with 28 checks passed, DRC, LVS, IR drop,
+equivalence, gate simulation, crossings, slack (setup +0.059 ns, hold
++0.157 ns) and electrical among them. The one check that failed, clocks,
+failed on a single register clock pin: 214.8 ps of slew at the typical
+corner against 150 ps, behind a repeater that the ECO rounds put on its leaf
+clock net. It is on the pending list now. Two of the project's own clock
+checks fail too: insertion delay and skew, and the double rule on the trunk
+nets. Every miss is listed in [signoff/pending](signoff/pending) and
+recorded in [runs/signoff-5.rst](runs/signoff-5.rst) and
 [runs/route-8.rst](runs/route-8.rst).
 
 **RTL freeze.** The RTL is frozen at commit `8e9a24a`, the last change to
@@ -35,20 +34,20 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner, long-life set-up | 8.0 ns, slack >= 0 | +0.059 ns | route-8b, sign-off slack check (--only) |
-| Hold, functional and scan shift modes | slack >= 0 | +0.157 ns (worst corner, both modes) | route-8b, sign-off slack check (--only) |
-| Throughput | at most 25 cycles per line sample | 25.000 | signoff-4 bench |
+| Core clock setup, slow corner, long-life set-up | 8.0 ns, slack >= 0 | +0.059 ns | signoff-5 |
+| Hold, functional and scan shift modes | slack >= 0 | +0.157 ns (worst corner, both modes) | signoff-5 |
+| Throughput | at most 25 cycles per line sample | 25.000 | signoff-5 bench |
 | Latency, last row read to output | at most 9 cycles | 8 cycles (RTL assertion, every run) | bench |
-| Size | about 105,000 cells planned, ceiling 210,000 | 141,075 synthesized at two lines, 170,593 placed | signoff-4 |
-| Outline | 1.25:1 at 62% starting utilization | core 2825.76 x 2260.44 um (61.9% at the floorplan), 72.4% placed | signoff-4 |
-| Data transition | 0.8 ns | met at every pin and corner in both modes; load and fanout met | route-8b, sign-off electrical check (--only) |
-| Clock transition | 0.4 ns at every tree pin, each corner and mode | met at every pin, worst 0.320 ns at the slow corner | route-8b own check |
+| Size | about 105,000 cells planned, ceiling 210,000 | 141,075 synthesized at two lines, 173,804 placed | signoff-5 |
+| Outline | 1.25:1 at 62% starting utilization | core 2825.76 x 2260.44 um (61.9% at the floorplan), 73.0% placed | signoff-5 |
+| Data transition | 0.8 ns | met at every pin and corner in both modes; load and fanout met | signoff-5 |
+| Clock transition | 0.4 ns at every tree pin, each corner and mode (sign-off: 150 ps at register clock pins, typical corner) | own check met at every pin, worst 0.320 ns at the slow corner; sign-off: one register clock pin at 214.8 ps | route-8b own check, signoff-5, open |
 | Clock insertion delay and skew | 3.0 ns and 0.6 ns | 3.285 ns latest register (one register behind a repeater on a leaf clock net), 1.213 ns skew | route-8b own check, open |
 | Clock trunks on Metal4 and Metal5, double rule | every trunk net | 85 of 796 nets miss (single-width or single-spacing segments where the global router dropped the rule) | route-8b own check, open |
-| Idle standard-cell power | at most 15% of full load | 5.65% (typical corner, extracted) | route-6f own check |
-| Static IR drop | at most 2% per rail | 0.104% | signoff-4 |
-| DRC and LVS | clean | 0 markers, LVS clean | signoff-4 |
-| Sign-off | SIGNOFF PASS in `func` and `shift` | last whole run SIGNOFF OPEN (signoff-4, on route-6f); slack and electrical pass on route-8b | signoff-4, route-8b |
+| Idle standard-cell power | at most 15% of full load | 5.69% (typical corner, extracted) | route-8b own check |
+| Static IR drop | at most 2% per rail | 0.119% | signoff-5 |
+| DRC and LVS | clean | 0 markers, LVS clean | signoff-5 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF FAIL: 28 passed, clocks failed on one pin (now pending) | signoff-5 |
 
 Figures come from the runs named, each with its row in
 [runs/README.rst](runs/README.rst) and its record.
