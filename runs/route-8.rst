@@ -69,7 +69,8 @@ Own clock checks on route-8b (``make -k clock-checks``):
   (worst 0.320 ns at the slow corner, limit 0.4 ns)
 * clk insertion 2.071 to 3.285 ns and skew 1.213 ns both fail (limits 3.0
   and 0.6 ns). The latest register hangs behind ``wire6``, a repeater that
-  the ECO rounds put on the leaf clock net of the delay engines' transmit
+  the clock stage's long-wire repair (``repair_clock_nets``, over 1,000 um)
+  put on the leaf clock net of the delay engines' transmit
   bank, and the transmit engines' branch arrives at 2.85 to 2.90 ns, against
   a mean of 2.58 ns, from the setup repair's useful skew. adc_clk: 0.242 ns
   of skew, passes
@@ -80,3 +81,16 @@ A tighter skew bound for the tree builder (0.05 ns in place of 0.30 and
 the tree then held inverters and inverter pairs that the trunk build does
 not take apart, and by the builder's own count the registers still lay
 0.87 ns apart. It was not kept.
+
+Two ECO-stage attempts at the register behind ``wire6`` were run on
+route-8's routed database and not kept:
+
+* keeping every clock net from the repair rounds (``set_dont_touch`` on the
+  3,811 clock nets): round 1 ended with 858 pins at or over a limit and
+  +0.050 ns of hold, round 2 was undone, and the run was stopped;
+* taking out the repeaters that the rounds put on clock nets: it found
+  none, since ``wire6`` comes from the clock stage's long-wire repair
+  (``repair_clock_nets -max_wire_length 1000``), which found 6 long clock
+  wires on route-8 and put 7 buffers on them. The leaf net holds a register
+  over 1,000 um from its leaf buffer; the cure belongs to the clock stage
+  and has not been run.

@@ -28,8 +28,9 @@ The miss
       u_delay_gather.g_transmit[0].u_engine.radicand[25]$_DFF_P_/CLK; 1 of 20875 pins over
     fail slew/shift/typ_1p20V_25C: the same pin
 
-This register hangs behind ``wire6``, a repeater that a repair round of the
-ECO stage put on the leaf clock net ``clknet_leaf_0_u_delay_gather__01066_``.
+This register hangs behind ``wire6``, a repeater that the long-wire repair of
+the clock stage (``repair_clock_nets``, over 1,000 um) put on the leaf clock
+net ``clknet_leaf_0_u_delay_gather__01066_``.
 The same register is the latest of clk in the own insertion-delay check
 (3.285 ns, limit 3.0 ns). The project's clock-slew check holds every tree pin
 to 0.4 ns at each corner and passes; the sign-off command's 150 ps at the

@@ -16,8 +16,8 @@ builds), ended in SIGNOFF FAIL with 28 checks passed, DRC, LVS, IR drop,
 equivalence, gate simulation, crossings, slack (setup +0.059 ns, hold
 +0.157 ns) and electrical among them. The one check that failed, clocks,
 failed on a single register clock pin: 214.8 ps of slew at the typical
-corner against 150 ps, behind a repeater that the ECO rounds put on its leaf
-clock net. It is on the pending list now. Two of the project's own clock
+corner against 150 ps, behind a repeater that the clock stage's long-wire repair put on its
+leaf clock net. It is on the pending list now. Two of the project's own clock
 checks fail too: insertion delay and skew, and the double rule on the trunk
 nets. Every miss is listed in [signoff/pending](signoff/pending) and
 recorded in [runs/signoff-5.rst](runs/signoff-5.rst) and
