@@ -20,21 +20,30 @@ proc flow_estimate_like_extraction {rules} {
 }
 
 # Build the clock trees
-# Sinks per leaf, the skew bound and the slew at the register clock pins
-# come from the caller. The builder keeps to the plain buffer family. Given
-# nets, it builds below those alone and leaves the cells above them.
-proc flow_clock_trees {cluster_size max_skew max_slew {nets {}}} {
+# Sinks per leaf, the largest span of a leaf cluster in microns, the skew
+# bound and the slew at the register clock pins come from the caller. The
+# builder keeps to the plain buffer family. Given nets, it builds below those
+# alone and leaves the cells above them.
+proc flow_clock_trees {cluster_size cluster_span max_skew max_slew {nets {}}} {
   set net_option {}
   if {[llength $nets]} {
     set net_option [list -clk_nets $nets]
   }
   clock_tree_synthesis \
     -sink_clustering_size $cluster_size \
+    -sink_clustering_max_diameter $cluster_span \
     -max_skew $max_skew \
     -max_slew $max_slew \
     -max_sink_slew $max_slew \
     -apply_ndr none \
     {*}$net_option
+}
+
+# Repair setup and keep the clock tree
+# laypnr's setup repair otherwise moves registers and changes the clock tree
+# for skew on purpose; -skip_cell_moves leaves both as they stand.
+proc flow_repair_setup_keeping_clocks {setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 }
 
 # Keep nets on a range of routing layers
