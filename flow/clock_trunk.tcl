@@ -167,15 +167,22 @@ proc trunk_build {geometry} {
 
   # Root at the mouth of the west channel in the upper band, and a repeater
   # at its mouth in the lower band; the wire between runs down the channel.
-  set root [trunk_buffer clock_trunk_root $west_channel [expr {[dict get $geometry upper_top] - 8.0}]]
+  # The root drives the channel alone, and a band driver beside it feeds the
+  # upper and west taps, so that the path to the lower band and the east
+  # region, the longest of the trunk, carries no other load and needs no
+  # repeater down the channel.
+  set root_y [expr {[dict get $geometry upper_top] - 8.0}]
+  set root [trunk_buffer clock_trunk_root $west_channel $root_y]
   [$root findITerm A] connect $clock_net
   set channel [trunk_buffer clock_trunk_channel $west_channel [expr {[dict get $geometry upper_bottom] + 2.0}]]
   trunk_drive $root $channel
+  set band [trunk_buffer clock_trunk_band $west_channel [expr {$root_y - 8.0}]]
+  trunk_drive $root $band
   set lower [trunk_buffer clock_trunk_lower $west_channel [expr {[dict get $geometry lower_top] - 8.0}]]
   trunk_drive $channel $lower
 
   # One tap in each region, at the centre of its sinks, fed along the band
-  # from the root (upper band, west region) or from the lower repeater
+  # from the band driver (upper band, west region) or from the lower repeater
   # (lower band, east region)
   set tap_nets {}
   dict for {region iterms} $frontier {
@@ -193,7 +200,7 @@ proc trunk_build {geometry} {
       $iterm connect [[$tap findITerm X] getNet]
     }
     if {$region in {upper west}} {
-      trunk_drive $root $tap
+      trunk_drive $band $tap
     } else {
       trunk_drive $lower $tap
     }
@@ -320,4 +327,92 @@ proc trunk_tree_nets {} {
     }
   }
   return $nets
+}
+
+# Raise the early branches of a tree
+# The target is the latest arrival of the clock's registers, less the latest
+# thousandth, so that a stray register does not set it. Walking down from
+# the given nets, each buffer, clock gate or delay cell whose latest register is
+# more than the tolerance ahead of the target gets delay cells on its clock
+# input, the largest that does not overshoot first; then its own branches are
+# looked at in turn. Registers and SRAMs are not delayed one by one.
+proc trunk_branch_latest {net} {
+  set latest {}
+  foreach pin [trunk_registers $net] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$latest eq {} || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc trunk_balance_branches {root_nets tolerance} {
+  global block trunk_delay_cells dbu
+  set arrivals {}
+  foreach net $root_nets {
+    foreach pin [trunk_registers $net] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  set target [lindex $arrivals [expr {$count - 1 - $count / 1000}]]
+  puts [format "Clock branches: %d registers from %.3f to %.3f ns, target %.3f ns" \
+    $count [lindex $arrivals 0] [lindex $arrivals end] $target]
+
+  set inserted 0
+  set branches 0
+  set nets $root_nets
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A CLK}} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set branch_net [$output getNet]
+      set latest [trunk_branch_latest $branch_net]
+      if {$latest eq {}} {
+        continue
+      }
+      set lag [expr {$target - $latest}]
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      set cells 0
+      while {$lag > $tolerance && $cells < 8} {
+        lassign [$inst getLocation] x y
+        set delay [insert_buffer -buffer_cell [lindex $trunk_delay_cells 0] -load_pins [list $pin_name] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name clock_branch_delay -net_name clock_branch_delay]
+        set db_delay [$block findInst [get_full_name $delay]]
+        foreach cell $trunk_delay_cells {
+          $db_delay swapMaster [[ord::get_db] findMaster $cell]
+          estimate_parasitics -placement
+          set next_lag [expr {$target - [trunk_branch_latest $branch_net]}]
+          if {$next_lag >= -$tolerance} {
+            break
+          }
+        }
+        set_dont_touch $delay
+        set lag $next_lag
+        incr cells
+      }
+      if {$cells} {
+        incr branches
+        incr inserted $cells
+      }
+      lappend nets $branch_net
+    }
+  }
+  puts "Clock branches: $inserted delay cells ahead of $branches branches"
 }

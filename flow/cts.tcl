@@ -49,11 +49,14 @@ foreach gate [lsort -unique [dict values $sram_branch]] {
 
 # Build the trees of clk, adc_clk and pclk
 # The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster may
-# exceed it. The register clock pins aim at 0.20 ns at the slow corner, which
-# keeps them near 0.13 ns at the typical one. Rules are put on the trunk nets
-# only after timing repair, which stops with ODB-0445 on a tree built with
-# them.
-flow_clock_trees 8 0.30 0.20
+# exceed it. No leaf cluster spans more than 120 um, so that no register is
+# left far from its leaf buffer: on route-8b one register stood 500 um from
+# its cluster, and the long leaf net missed the clock slew limit. The register
+# clock pins aim at 0.20 ns at the slow corner, which keeps them near 0.13 ns
+# at the typical one. Rules are put on the trunk nets only after timing
+# repair, which stops with ODB-0445 on a tree built with them.
+set cluster_span 120
+flow_clock_trees 8 $cluster_span 0.30 0.20
 
 # Replace the top of the core tree with the planned trunk
 # The tree builder spans the die from a point in its middle, and its top
@@ -64,19 +67,70 @@ flow_clock_trees 8 0.30 0.20
 source flow/clock_trunk.tcl
 set trunk_geometry [trunk_geometry]
 set tap_nets [trunk_build $trunk_geometry]
-foreach name {clock_trunk_root clock_trunk_channel clock_trunk_lower} {
+foreach name {clock_trunk_root clock_trunk_band clock_trunk_channel clock_trunk_lower} {
   set_dont_touch [get_cells $name]
 }
 foreach net $tap_nets {
   set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
 }
-flow_clock_trees 8 0.20 0.20 [lmap net $tap_nets {trunk_sta_net $net}]
+flow_clock_trees 8 $cluster_span 0.20 0.20 [lmap net $tap_nets {trunk_sta_net $net}]
 
 # Buffer the long trunk wires
 # The tree builder bounds the slew at the registers only. The root net spans
 # the die on Metal5, and without repeaters its far loads see about 0.41 ns at
-# the slow corner once extracted.
+# the slow corner once extracted. The repair also buffers nets of the trees
+# below the taps whose wire adds up to the length, though the tree builder
+# sized their drivers for it and balanced them without a repeater: on route-8b
+# the two it put below the transmit engines' clock gate made those registers
+# up to 0.3 ns later than the rest. Only the repeaters that the trunk drives,
+# directly or through another repeater, are kept.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
 repair_clock_nets -max_wire_length 1000
+set repeaters_kept {}
+set repeaters_removed {}
+set repeaters [lmap inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} {
+    continue
+  }
+  set inst
+}]
+proc trunk_repeater_kept {inst} {
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL"} {
+    set driver_inst [$driver getInst]
+    set name [$driver_inst getName]
+    if {[string match clock_t* $name]} {
+      return 1
+    }
+    if {[dict exists $::cells_before $name]} {
+      return 0
+    }
+    set driver [[[$driver_inst findITerm A] getNet] getFirstOutput]
+  }
+  return 0
+}
+foreach inst $repeaters {
+  if {[trunk_repeater_kept $inst]} {
+    lappend repeaters_kept [$inst getName]
+  } else {
+    lappend repeaters_removed [$inst getName]
+  }
+}
+puts "Clock repeaters kept on the trunk: [llength $repeaters_kept] ($repeaters_kept)"
+puts "Clock repeaters taken off the trees below: [llength $repeaters_removed] ($repeaters_removed)"
+if {[llength $repeaters_removed]} {
+  set removed_cells [get_cells $repeaters_removed]
+  if {[llength $removed_cells] != [llength $repeaters_removed]} {
+    error "clock repeaters: [llength $repeaters_removed] names matched [llength $removed_cells] cells"
+  }
+  remove_buffers $removed_cells
+}
+foreach name $repeaters_kept {
+  set_dont_touch [get_cells $name]
+}
 
 # Time the tree from here on, in every mode
 set ::clock_tree_built 1
@@ -264,6 +318,17 @@ dict for {gate srams} $branch_srams {
     [$gate getName] $offset $cell $lateness $clock_mean]
 }
 
+# Raise the early branches of the core tree
+# The tree builder balances the branches behind clock gates against the rest
+# coarsely, and the trunk taps only by their mean: on route-8b the registers
+# of clk arrived from 2.07 to 2.90 ns at the slow corner. From the clock port
+# down, a branch whose latest register is early against the latest of the
+# whole clock gets delay cells ahead of it, so that the branch and its SRAMs
+# move together and the SRAM offsets stay as sized above. The walk starts at
+# the port, not at the taps, because an SRAM capture gate may feed from the
+# trunk above them.
+trunk_balance_branches [list [$block findNet clk]] 0.06
+
 # Bring the ADC and APB trees level with the core tree
 # In scan shift the tester drives all three clock pins from one source, so
 # every path between the domains is timed there, and the core tree's larger
@@ -314,11 +379,19 @@ foreach clock {adc_clk pclk} {
     $clock $chain [register_clock_mean $clock] $core_mean]
 }
 
+# Read the constraints again
+# The port budgets count from the mean clock arrival, which the delay cells
+# above have moved.
+load_mode_constraints
+
 # Repair setup at the slow corner, then hold at both corners in both modes
+# Setup repair leaves the clock tree and the registers where they stand: on
+# route-8b, the skew that it spent on purpose and the registers that it moved
+# spread the arrivals of clk by 0.4 ns on top of the tree's own.
 # Hold into the SRAM inputs needs the 0.1 ns margin at the fast corner.
 # Setup keeps 0.15 ns in hand for the 12% of extra wire capacitance with which
 # sign-off extracts the slow corner.
-repair_timing -setup -setup_margin 0.15
+flow_repair_setup_keeping_clocks 0.15
 repair_timing -hold -hold_margin 0.10
 
 # Repair slew and load behind the hold cells
