@@ -389,6 +389,11 @@ proc trunk_balance_branches {root_nets tolerance} {
       set lag [expr {$target - $latest}]
       set pin_name [$inst getName]/[[$iterm getMTerm] getName]
       set cells 0
+      # A trunk cell is kept from repair, not from delay ahead of it
+      set kept [$inst isDoNotTouch]
+      if {$kept && $lag > $tolerance} {
+        $inst setDoNotTouch 0
+      }
       while {$lag > $tolerance && $cells < 8} {
         lassign [$inst getLocation] x y
         set delay [insert_buffer -buffer_cell [lindex $trunk_delay_cells 0] -load_pins [list $pin_name] \
@@ -406,6 +411,9 @@ proc trunk_balance_branches {root_nets tolerance} {
         set_dont_touch $delay
         set lag $next_lag
         incr cells
+      }
+      if {$kept} {
+        $inst setDoNotTouch 1
       }
       if {$cells} {
         incr branches
