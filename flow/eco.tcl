@@ -105,7 +105,35 @@ flow_repair_routed $rules 0.25 0.15 4 12 15
 # limits on the extracted wires; the new and resized cells are legalized
 # with every other cell locked, and only the nets that they touch are routed
 # again.
+# Only the nets that the two ports hold constant are repaired here: the
+# repair rounds above own the others, and on route-9 this step, with every
+# net open to it, put 221 buffers on functional nets, which legalized far
+# from their loads among the locked cells and left -0.64 ns of setup.
 set_mode func
+set test_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  if {[sta::pin_sim_logic_value [sta::db_to_sta_pin $driver]] in {0 1}} {
+    dict set test_nets [$net getName] 1
+  }
+}
+foreach name {scan_en test_mode} {
+  dict set test_nets [[[$block findBTerm $name] getNet] getName] 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $test_nets [$net getName]]} {
+    lappend held_nets [sta::db_to_sta_net $net]
+  }
+}
+puts "ECO: [dict size $test_nets] nets held constant by scan_en and test_mode, [llength $held_nets] others kept from this repair"
+set_dont_touch $held_nets
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -violators -format end
 set masters_before [dict create]
@@ -114,6 +142,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin 12 -cap_margin 15
+unset_dont_touch $held_nets
 set changed_insts {}
 set changed_names [dict create]
 foreach inst [$block getInsts] {
