@@ -40,10 +40,12 @@ proc flow_clock_trees {cluster_size cluster_span max_skew max_slew {nets {}}} {
 }
 
 # Repair setup and keep the clock tree
-# laypnr's setup repair otherwise moves registers and changes the clock tree
-# for skew on purpose; -skip_cell_moves leaves both as they stand.
+# laypnr's setup repair otherwise ends by changing the clock tree for skew on
+# purpose; -skip_last_gasp leaves that finish out. Its cell moves stay: with
+# -skip_cell_moves the new buffers stood at one end of nets that cross the
+# SRAM strips, and 177 pins missed the slew limit after routing (route-9).
 proc flow_repair_setup_keeping_clocks {setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 }
 
 # Keep nets on a range of routing layers
