@@ -31,10 +31,12 @@ report_slack "before repair"
 # and load misses behind the hold cells are repaired in the same rounds.
 # Sign-off extracts the slow corner with 12% more capacitance than the kit's
 # nominal rules, which this extraction uses, and the fast corner with 12%
-# less (sign-off's parasitics note), so the repair keeps 0.25 ns of setup
+# less (sign-off's parasitics note), so the repair keeps 0.35 ns of setup
 # slack, 0.15 ns of hold slack, 12% of each slew limit and 15% of each load
 # limit in hand: on route-6e the flow's +0.236 ns setup and +0.099 ns hold
-# read -0.180 ns and -0.021 ns in sign-off.
+# read -0.180 ns and -0.021 ns in sign-off, and on route-10 +0.246 ns read
+# -0.016 ns on a path from the ingest buffer to a line buffer, which crosses
+# the SRAM strips with about 6 ns of buffered wire.
 remove_fillers
 
 # Keep the trunk on Metal4 and Metal5 in the routing of this stage
@@ -95,7 +97,7 @@ foreach net $chain_nets {
 global_route -end_incremental
 detailed_route -output_drc $layout_dir/7_eco_drc.rpt -verbose 1
 
-flow_repair_routed $rules 0.25 0.15 4 12 15
+flow_repair_routed $rules 0.35 0.15 4 12 15
 
 # Repair slew and load on the scan_en and test_mode nets
 # Both modes hold these ports constant, so the repair rounds leave their
@@ -126,13 +128,35 @@ foreach net [$block getNets] {
 foreach name {scan_en test_mode} {
   dict set test_nets [[[$block findBTerm $name] getNet] getName] 1
 }
+
+# Open the functional nets near the slew limit to the same repair
+# The rounds hold 12% of the limit in hand on the flow's extraction, and
+# sign-off's slow corner, with 12% more capacitance, still read two pins of
+# route-11 at up to 0.816 ns, where the flow read about 0.74 ns. Nets with a
+# load pin above 85% of the limit are repaired here with 18% in hand.
+set near_limit 0.68
+set near_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $test_nets [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [get_property [sta::db_to_sta_pin $iterm] slew_max] > $near_limit} {
+      dict set test_nets [$net getName] 1
+      incr near_nets
+      break
+    }
+  }
+}
+puts "ECO: $near_nets functional nets with a load pin above $near_limit ns of slew"
+
 set held_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $test_nets [$net getName]]} {
     lappend held_nets [sta::db_to_sta_net $net]
   }
 }
-puts "ECO: [dict size $test_nets] nets held constant by scan_en and test_mode, [llength $held_nets] others kept from this repair"
+puts "ECO: [dict size $test_nets] nets open to this repair, [llength $held_nets] others kept from it"
 set_dont_touch $held_nets
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -violators -format end
@@ -141,7 +165,7 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design -slew_margin 12 -cap_margin 15
+repair_design -slew_margin 18 -cap_margin 15
 unset_dont_touch $held_nets
 set changed_insts {}
 set changed_names [dict create]
@@ -152,7 +176,7 @@ foreach inst [$block getInsts] {
     dict set changed_names $name 1
   }
 }
-puts "ECO: [llength $changed_insts] cells new or resized on the test nets"
+puts "ECO: [llength $changed_insts] cells new or resized on the test nets and the nets near the slew limit"
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
