@@ -128,7 +128,6 @@ foreach net [$block getNets] {
 foreach name {scan_en test_mode} {
   dict set test_nets [[[$block findBTerm $name] getNet] getName] 1
 }
-
 set held_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $test_nets [$net getName]]} {
@@ -136,72 +135,13 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: [dict size $test_nets] nets held constant by scan_en and test_mode, [llength $held_nets] others kept from this repair"
+set_dont_touch $held_nets
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -violators -format end
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-
-# Drive the functional nets near the slew limit harder
-# The rounds hold 12% of the limit in hand on the flow's extraction, and
-# sign-off's slow corner, with 12% more capacitance, still read two pins of
-# route-11 at up to 0.816 ns, where the flow read about 0.74 ns. The driver
-# of each net with a load pin above 85% of the limit takes the next larger
-# size of its cell until the net is below 82%. Only sizes change here: new
-# buffers, legalized among the locked cells, stood far from their nets on
-# route-12 and left pins at up to 1.05 ns.
-set near_limit 0.68
-set size_target 0.656
-set unused_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-proc net_slew {net} {
-  set slew 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
-    }
-  }
-  return $slew
-}
-proc larger_sizes {master} {
-  global unused_cells
-  if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
-    return {}
-  }
-  set sizes {}
-  foreach cell [get_lib_cells -quiet */${base}_*] {
-    set name [get_name $cell]
-    if {[regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> size] && $size > $drive && $name ni $unused_cells} {
-      lappend sizes [list $size $name]
-    }
-  }
-  return [lmap size [lsort -unique -integer -index 0 $sizes] {lindex $size 1}]
-}
-set near_nets 0
-set resized 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $test_nets [$net getName]] || [net_slew $net] <= $near_limit} {
-    continue
-  }
-  incr near_nets
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
-    puts "ECO: net [$net getName] near the slew limit has no driver to size"
-    continue
-  }
-  set inst [$driver getInst]
-  foreach cell [larger_sizes [[$inst getMaster] getName]] {
-    if {[net_slew $net] <= $size_target} {
-      break
-    }
-    replace_cell [sta::db_to_sta_inst $inst] [lindex [get_lib_cells */$cell] 0]
-    incr resized
-  }
-  puts [format "ECO: %s drives %s at %.3f ns of slew" [[$inst getMaster] getName] [$net getName] [net_slew $net]]
-}
-puts "ECO: $near_nets functional nets with a load pin above $near_limit ns of slew, $resized size steps"
-
-set_dont_touch $held_nets
-unset_case_analysis [get_ports {scan_en test_mode}]
-report_check_types -max_slew -max_capacitance -violators -format end
 global_route -start_incremental
 repair_design -slew_margin 12 -cap_margin 15
 unset_dont_touch $held_nets
@@ -214,7 +154,7 @@ foreach inst [$block getInsts] {
     dict set changed_names $name 1
   }
 }
-puts "ECO: [llength $changed_insts] cells new or resized on the test nets and on the nets near the slew limit"
+puts "ECO: [llength $changed_insts] cells new or resized on the test nets"
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
