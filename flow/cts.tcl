@@ -385,9 +385,10 @@ foreach clock {adc_clk pclk} {
 load_mode_constraints
 
 # Repair setup at the slow corner, then hold at both corners in both modes
-# Setup repair leaves the clock tree and the registers where they stand: on
-# route-8b, the skew that it spent on purpose and the registers that it moved
-# spread the arrivals of clk by 0.4 ns on top of the tree's own.
+# Setup repair leaves the clock tree as built, since skew spent on purpose
+# spread the arrivals of clk on route-8b. It may still move cells: kept from
+# that on route-9, it left its new buffers at one end of nets that cross the
+# SRAM strips, and 177 pins missed the slew limit after routing.
 # Hold into the SRAM inputs needs the 0.1 ns margin at the fast corner.
 # Setup keeps 0.15 ns in hand for the 12% of extra wire capacitance with which
 # sign-off extracts the slow corner.
