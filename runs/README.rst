@@ -200,8 +200,64 @@ before the tree, and DRC is not counted before detailed routing.
      - 0
      - SIGNOFF FAIL: 28 passed, clocks failed on one register clock pin
 
-Slack of route-2 to route-8b is the flow's own extraction at the slow corner; slack of
-signoff-1 to signoff-5 is the sign-off command's, and its hold figure is the worst over
+   * - route-9
+     - 2
+     - ECO on the routed layout
+     - +0.188
+     - 0.0
+     - +0.064
+     - 22,494
+     - 0
+     - balanced clock tree; sign-off slack -0.072 ns, 177 pins over slew (--only run)
+   * - route-10
+     - 2
+     - ECO on the routed layout
+     - +0.246
+     - 0.0
+     - +0.133
+     - 21,673
+     - 0
+     - clk skew 0.273 ns, latest 2.777 ns; 89 of 1074 trunk nets off the rule
+
+   * - signoff-6
+     - 2
+     - whole sign-off of route-10
+     - -0.016
+     - -0.016
+     - +0.132
+     - n/a
+     - 0
+     - SIGNOFF FAIL: 28 passed, slack failed at one endpoint
+   * - route-11
+     - 2
+     - ECO on route-10, 0.35 ns in hand
+     - +0.222
+     - 0.0
+     - +0.150
+     - n/a
+     - 0
+     - sign-off slack +0.065 ns, 2 pins over slew (--only run)
+   * - route-12
+     - 2
+     - ECO, nets near the slew limit buffered
+     - +0.223
+     - 0.0
+     - +0.150
+     - n/a
+     - 0
+     - 6 pins over slew; stopped
+   * - route-13
+     - 2
+     - ECO, drivers near the slew limit sized up
+     - +0.221
+     - 0.0
+     - +0.144
+     - n/a
+     - 0
+     - 9 pins over slew; stopped
+
+Slack of route-2 to route-13 is the flow's own extraction at the slow corner; slack of
+signoff-1 to signoff-6 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
 layer adjustments; detailed routing ended with no marker.
@@ -219,3 +275,5 @@ Records:
 * `Fourth whole sign-off run <signoff-4.rst>`_ (signoff-4, on route-6f)
 * `The kit's via resistances <route-8.rst>`_ (route-8 and route-8b)
 * `Fifth whole sign-off run <signoff-5.rst>`_ (signoff-5, on route-8b)
+* `A balanced core clock tree <route-9.rst>`_ (route-9 to route-13)
+* `Sixth whole sign-off run <signoff-6.rst>`_ (signoff-6, on route-10)

@@ -1,5 +1,5 @@
 ==============================================
-route-9 and route-10: a balanced core clock tree
+route-9 to route-13: a balanced core clock tree
 ==============================================
 
 Cause
@@ -154,5 +154,30 @@ it: slack passes in both modes at every corner (setup +0.065 ns, hold
 0.381 ns, scan shift, four-state reset, equivalence and idle power (5.85%)
 pass; 83 of 1073 trunk nets miss the double rule.
 
-route-12 adds the functional nets with a load pin above 85% of the slew
-limit to the ECO stage's last repair, with 18% in hand.
+Two repairs of the nets near the slew limit followed, each as a step of
+the ECO stage after its rounds, on route-11's routed layout:
+
+* route-12 opened the functional nets with a load pin above 85% of the limit
+  (77 nets) to the repair of the test nets, with 18% in hand. It added
+  buffers that, legalized among the locked cells, stood far from their
+  nets: +0.223 ns setup, but six pins over the limit on the flow's own
+  extraction, up to 1.05 ns.
+* route-13 only sized up the driver of each such net, one size at a time,
+  until the net was below 82% of the limit (75 size steps). The larger cells
+  did not fit where they stood and moved: +0.221 ns setup, nine pins over
+  the limit, up to 1.19 ns.
+
+Both were stopped before a sign-off run, and the ECO stage is again that of
+route-11 (commit ``e889755``). The two pins stay on the pending list. A
+repair that may move the neighbours of a changed cell, or one more round
+of the ECO stage's own repair with a larger slew margin, are the next
+candidates; neither was run.
+
+==========  =========  =========  ===========================  ============
+Run         Setup      Hold       Slew, slow corner            Run by
+==========  =========  =========  ===========================  ============
+route-10    -0.016     +0.132     met                          signoff-6
+route-11    +0.065     +0.136     2 pins, up to 0.816 ns       sign-off, --only
+route-12    +0.223     +0.150     6 pins, up to 1.05 ns        flow extraction
+route-13    +0.221     +0.144     9 pins, up to 1.19 ns        flow extraction
+==========  =========  =========  ===========================  ============

@@ -8,20 +8,23 @@ transmit, one sample of every line per 25 core cycles. The block is one flat
 level, `sestri_bf`, on IHP SG13G2 at 125 MHz for the long-life grade, and it
 is built at two lines (`NUM_LINES = 2`, see [runs/size.rst](runs/size.rst)).
 
-![Routed layout of route-8b, Metal1 to Metal5](runs/route-8b.png)
+![Routed layout of route-11, Metal1 to Metal5](runs/route-11.png)
 
 The design is **not signed off**. The last whole run of the sign-off command,
-signoff-5 (run with `--record` on route-8b, the layout that commit `9895aec`
-builds), ended in SIGNOFF FAIL with 28 checks passed, DRC, LVS, IR drop,
-equivalence, gate simulation, crossings, slack (setup +0.059 ns, hold
-+0.157 ns) and electrical among them. The one check that failed, clocks,
-failed on a single register clock pin: 214.8 ps of slew at the typical
-corner against 150 ps, behind a repeater that the clock stage's long-wire repair put on its
-leaf clock net. It is on the pending list now. Two of the project's own clock
-checks fail too: insertion delay and skew, and the double rule on the trunk
-nets. Every miss is listed in [signoff/pending](signoff/pending) and
-recorded in [runs/signoff-5.rst](runs/signoff-5.rst) and
-[runs/route-8.rst](runs/route-8.rst).
+signoff-6 (run with `--record` on route-10, the layout that commit `5685991`
+builds), ended in SIGNOFF FAIL with 28 checks passed, clocks, electrical,
+DRC, LVS, IR drop, equivalence and gate simulation among them. The one check
+that failed, slack, failed by 16 ps at one endpoint, on a path that crosses
+the SRAM strips on buffered wire. The ECO stage now keeps 0.35 ns of setup in
+hand (route-11), and the sign-off command's slack, parasitics and
+electrical checks on that layout read setup +0.065 ns and hold +0.136 ns,
+with two pins over the 0.8 ns slew limit at the slow corner (0.816 and
+0.802 ns). No whole sign-off run has been made on route-11. The clock tree
+now meets the project's insertion-delay and skew limits; the double rule on
+the trunk nets is still missed. Every miss is listed in
+[signoff/pending](signoff/pending) and recorded in
+[runs/signoff-6.rst](runs/signoff-6.rst) and
+[runs/route-9.rst](runs/route-9.rst).
 
 **RTL freeze.** The RTL is frozen at commit `8e9a24a`, the last change to
 `rtl/`, which the first whole sign-off run called for (setup on the
@@ -34,20 +37,20 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner, long-life set-up | 8.0 ns, slack >= 0 | +0.059 ns | signoff-5 |
-| Hold, functional and scan shift modes | slack >= 0 | +0.157 ns (worst corner, both modes) | signoff-5 |
-| Throughput | at most 25 cycles per line sample | 25.000 | signoff-5 bench |
+| Core clock setup, slow corner, long-life set-up | 8.0 ns, slack >= 0 | -0.016 ns (route-10); +0.065 ns (route-11, slack check alone) | signoff-6; route-11 --only run |
+| Hold, functional and scan shift modes | slack >= 0 | +0.132 ns (route-10), +0.136 ns (route-11), worst corner, both modes | signoff-6; route-11 --only run |
+| Throughput | at most 25 cycles per line sample | 25.000 | signoff-6 bench |
 | Latency, last row read to output | at most 9 cycles | 8 cycles (RTL assertion, every run) | bench |
-| Size | about 105,000 cells planned, ceiling 210,000 | 141,075 synthesized at two lines, 173,804 placed | signoff-5 |
-| Outline | 1.25:1 at 62% starting utilization | core 2825.76 x 2260.44 um (61.9% at the floorplan), 73.0% placed | signoff-5 |
-| Data transition | 0.8 ns | met at every pin and corner in both modes; load and fanout met | signoff-5 |
-| Clock transition | 0.4 ns at every tree pin, each corner and mode (sign-off: 150 ps at register clock pins, typical corner) | own check met at every pin, worst 0.320 ns at the slow corner; sign-off: one register clock pin at 214.8 ps | route-8b own check, signoff-5, open |
-| Clock insertion delay and skew | 3.0 ns and 0.6 ns | 3.285 ns latest register (one register behind a repeater on a leaf clock net), 1.213 ns skew | route-8b own check, open |
-| Clock trunks on Metal4 and Metal5, double rule | every trunk net | 85 of 796 nets miss (single-width or single-spacing segments where the global router dropped the rule) | route-8b own check, open |
-| Idle standard-cell power | at most 15% of full load | 5.69% (typical corner, extracted) | route-8b own check |
-| Static IR drop | at most 2% per rail | 0.119% | signoff-5 |
-| DRC and LVS | clean | 0 markers, LVS clean | signoff-5 |
-| Sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF FAIL: 28 passed, clocks failed on one pin (now pending) | signoff-5 |
+| Size | about 105,000 cells planned, ceiling 210,000 | 141,075 synthesized at two lines, 171,374 placed | signoff-6 |
+| Outline | 1.25:1 at 62% starting utilization | core 2825.76 x 2260.44 um (61.9% at the floorplan), 72.7% placed | signoff-6 |
+| Data transition | 0.8 ns | route-10: met at every pin and corner in both modes; route-11: 2 pins at 0.816 and 0.802 ns, slow corner | signoff-6; route-11 --only run, open |
+| Clock transition | 0.4 ns at every tree pin, each corner and mode (sign-off: 150 ps at register clock pins, typical corner) | own check met at every pin, worst 0.381 ns at the slow corner (route-11); sign-off clocks check met | route-11 own check, signoff-6 |
+| Clock insertion delay and skew | 3.0 ns and 0.6 ns | clk 2.505 to 2.801 ns, skew 0.296 ns; adc_clk 0.112 ns; pclk 0.017 ns | route-11 own check |
+| Clock trunks on Metal4 and Metal5, double rule | every trunk net | 83 of 1073 nets miss (short segments that the detailed router lays at the default width, or at single spacing) | route-11 own check, open |
+| Idle standard-cell power | at most 15% of full load | 5.85% (typical corner, extracted) | route-11 own check |
+| Static IR drop | at most 2% per rail | 0.106% | signoff-6 |
+| DRC and LVS | clean | 0 markers, LVS clean | signoff-6 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF FAIL: 28 passed, slack failed at one endpoint by 16 ps | signoff-6 |
 
 Figures come from the runs named, each with its row in
 [runs/README.rst](runs/README.rst) and its record.
