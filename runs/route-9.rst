@@ -1,6 +1,6 @@
-==============================================
+===============================================
 route-9 to route-13: a balanced core clock tree
-==============================================
+===============================================
 
 Cause
 -----
