@@ -185,7 +185,6 @@ route-13    +0.221     +0.144     9 pins, up to 1.19 ns        flow extraction
 The flow at commit ``e889755`` rebuilt route-11's ECO stage from route-10's
 routed layout with the same result (+0.222 ns setup, +0.150 ns hold on the
 flow's extraction), and ``signoff run signoff/sestri_bf.toml --only
-parasitics,slack,electrical,clocks`` on it read the same: parasitics and
+parasitics,slack,electrical,clocks`` on it read the same: parasitics,
 slack and clocks pass (setup +0.065 ns, hold +0.136 ns), and electrical is
-open on the two pins that
-the pending list names.
+open on the two pins that the pending list names.
