@@ -184,9 +184,39 @@ dict for {name net} $changed_nets {
 }
 global_route -end_incremental
 detailed_route -output_drc $layout_dir/7_eco_drc.rpt -verbose 1
-extract_parasitics -ext_model_file $rules
-report_check_types -max_slew -max_capacitance -violators -format end
 load_mode_constraints
+
+# Repair slew near the limit
+# The repair rounds read most nets by a quicker extraction and hold 12% of
+# the limit in hand on that reading, and the routes of the test-net step
+# move the wires of neighbouring nets. On route-11 the full extraction of
+# this stage read 102 pins above 0.68 ns, two of them at 0.727 and 0.747 ns,
+# which sign-off read at 0.815 and 0.803 ns against the 0.8 ns limit; over
+# the pins above 0.6 ns sign-off read up to 13% more than this extraction
+# (median 8%). Two more repair rounds therefore run here with the data slew
+# limit lowered to 0.68 ns. A larger margin in the first rounds (18%,
+# route-14) left pins over the limit and cost setup, and a repair of design
+# limits with buffers placed on straight lines (route-15a) put repeaters on
+# nets that are routed round the SRAM strips, up to 1.09 ns; the rounds put
+# their repeaters where the wires run.
+set eco_slew_target 0.68
+extract_parasitics -ext_model_file $rules
+write_spef $layout_dir/7_eco_slew.spef
+read_spef $layout_dir/7_eco_slew.spef
+set_mode func
+set_max_transition $eco_slew_target [current_design]
+puts "ECO: pins above $eco_slew_target ns of slew on the full extraction:"
+report_check_types -max_slew -violators -format end
+flow_repair_routed $rules 0.35 0.15 2 0 15
+
+# Check slew and load on the full extraction
+# The constraints are read again, which puts back the limits of the
+# specification.
+extract_parasitics -ext_model_file $rules
+write_spef $layout_dir/7_eco_slew.spef
+read_spef $layout_dir/7_eco_slew.spef
+load_mode_constraints
+report_check_types -max_slew -max_capacitance -violators -format end
 
 # Fill again and write the layout
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

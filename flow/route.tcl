@@ -12,7 +12,14 @@ proc report_line {channel text} {
 }
 
 # Put the double rule on the clock trunk, and keep the trunk on Metal4 and Metal5
+# The rule's spacing is marked hard, so that the detailed router keeps it
+# where it can rather than taper the wire (route-11's tree: 57 nets with
+# wire off the rule after the route, against 78 with the spacing soft). The
+# layout file keeps the mark (HARDSPACING) for the later stages.
+source flow/trunk_repair.tcl
+source tools/route_steps.tcl
 longlife_assign_trunks
+[$block findNonDefaultRule [longlife_trunk_rule]] setHardSpacing 1
 set trunk_nets {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -98,6 +105,10 @@ check_placement
 # Route in detail
 set drc_file $layout_dir/5_route_drc.rpt
 detailed_route -output_drc $drc_file -verbose 1
+
+# Route the trunk nets that miss the double rule again
+set trunks_off_rule [trunk_repair 3 "Trunk repair" $drc_file]
+report_line $report "Detailed route: $trunks_off_rule trunk nets miss the double rule after the trunk repair"
 
 # Count what the router left
 set markers 0
