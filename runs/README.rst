@@ -255,9 +255,55 @@ before the tree, and DRC is not counted before detailed routing.
      - n/a
      - 0
      - 9 pins over slew; stopped
+   * - route-14
+     - 2
+     - ECO on route-10, 18% of the slew limit in hand
+     - +0.223
+     - 0.0
+     - +0.151
+     - n/a
+     - 0
+     - sign-off setup -0.035 ns, 9 pins over slew up to 1.13 ns (--only run); stopped
+   * - route-15a
+     - 2
+     - ECO, pins above 0.68 ns repaired by one design repair
+     - +0.248
+     - 0.0
+     - +0.149
+     - n/a
+     - 0
+     - 6 pins over slew on the flow's extraction, up to 1.09 ns; stopped
+   * - route-15b
+     - 2
+     - ECO with a trunk repair step
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - trunk repair round of 19 min, 27 to 18 nets off the rule; stopped
+   * - route-15
+     - 2
+     - ECO on the routed layout
+     - +0.248
+     - 0.0
+     - +0.150
+     - 21,673
+     - 0
+     - hard trunk rule and trunk repair; slew rounds at 0.68 ns
 
-Slack of route-2 to route-13 is the flow's own extraction at the slow corner; slack of
-signoff-1 to signoff-6 is the sign-off command's, and its hold figure is the worst over
+   * - signoff-7
+     - 2
+     - whole sign-off of route-15
+     - +0.119
+     - 0.0
+     - +0.150
+     - n/a
+     - 0
+     - SIGNOFF PASS: 29 passed
+
+Slack of route-2 to route-15 is the flow's own extraction at the slow corner; slack of
+signoff-1 to signoff-7 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
 layer adjustments; detailed routing ended with no marker.
@@ -277,3 +323,5 @@ Records:
 * `Fifth whole sign-off run <signoff-5.rst>`_ (signoff-5, on route-8b)
 * `A balanced core clock tree <route-9.rst>`_ (route-9 to route-13)
 * `Sixth whole sign-off run <signoff-6.rst>`_ (signoff-6, on route-10)
+* `The trunk rule and slew near the limit <route-14.rst>`_ (route-14 to route-15)
+* `Seventh whole sign-off run <signoff-7.rst>`_ (signoff-7, on route-15)
