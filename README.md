@@ -8,23 +8,19 @@ transmit, one sample of every line per 25 core cycles. The block is one flat
 level, `sestri_bf`, on IHP SG13G2 at 125 MHz for the long-life grade, and it
 is built at two lines (`NUM_LINES = 2`, see [runs/size.rst](runs/size.rst)).
 
-![Routed layout of route-11, Metal1 to Metal5](runs/route-11.png)
+![Routed layout of route-15, Metal1 to Metal5](runs/route-15.png)
 
-The design is **not signed off**. The last whole run of the sign-off command,
-signoff-6 (run with `--record` on route-10, the layout that commit `5685991`
-builds), ended in SIGNOFF FAIL with 28 checks passed, clocks, electrical,
-DRC, LVS, IR drop, equivalence and gate simulation among them. The one check
-that failed, slack, failed by 16 ps at one endpoint, on a path that crosses
-the SRAM strips on buffered wire. The ECO stage now keeps 0.35 ns of setup in
-hand (route-11), and the sign-off command's slack, parasitics and
-electrical checks on that layout read setup +0.065 ns and hold +0.136 ns,
-with two pins over the 0.8 ns slew limit at the slow corner (0.816 and
-0.802 ns). No whole sign-off run has been made on route-11. The clock tree
-now meets the project's insertion-delay and skew limits; the double rule on
-the trunk nets is still missed. Every miss is listed in
-[signoff/pending](signoff/pending) and recorded in
-[runs/signoff-6.rst](runs/signoff-6.rst) and
-[runs/route-9.rst](runs/route-9.rst).
+The design is **signed off by the sign-off command**: signoff-7, the whole
+run of `signoff run signoff/sestri_bf.toml --record` in both modes on
+route-15 (the layout that commit `14b504f` builds), ended in
+**SIGNOFF PASS** with 29 checks passed (frozen, rebuilt, levels, faults and
+record not applicable), setup +0.119 ns and hold +0.150 ns. One target of
+the specification that the sign-off command does not judge is still missed:
+the double rule on the clock trunk nets, which the project's own trunk
+check fails on 23 of 1074 nets, so `make signoff` fails on that check. It
+stands in [signoff/pending](signoff/pending); the run and the trials behind
+it are recorded in [runs/signoff-7.rst](runs/signoff-7.rst) and
+[runs/route-14.rst](runs/route-14.rst).
 
 **RTL freeze.** The RTL is frozen at commit `8e9a24a`, the last change to
 `rtl/`, which the first whole sign-off run called for (setup on the
@@ -37,20 +33,20 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner, long-life set-up | 8.0 ns, slack >= 0 | -0.016 ns (route-10); +0.065 ns (route-11, slack check alone) | signoff-6; route-11 --only run |
-| Hold, functional and scan shift modes | slack >= 0 | +0.132 ns (route-10), +0.136 ns (route-11), worst corner, both modes | signoff-6; route-11 --only run |
-| Throughput | at most 25 cycles per line sample | 25.000 | signoff-6 bench |
+| Core clock setup, slow corner, long-life set-up | 8.0 ns, slack >= 0 | +0.119 ns | signoff-7 |
+| Hold, functional and scan shift modes | slack >= 0 | +0.150 ns, worst corner (fast), both modes | signoff-7 |
+| Throughput | at most 25 cycles per line sample | 25.000 | signoff-7 bench |
 | Latency, last row read to output | at most 9 cycles | 8 cycles (RTL assertion, every run) | bench |
-| Size | about 105,000 cells planned, ceiling 210,000 | 141,075 synthesized at two lines, 171,374 placed | signoff-6 |
-| Outline | 1.25:1 at 62% starting utilization | core 2825.76 x 2260.44 um (61.9% at the floorplan), 72.7% placed | signoff-6 |
-| Data transition | 0.8 ns | route-10: met at every pin and corner in both modes; route-11: 2 pins at 0.816 and 0.802 ns, slow corner | signoff-6; route-11 --only run, open |
-| Clock transition | 0.4 ns at every tree pin, each corner and mode (sign-off: 150 ps at register clock pins, typical corner) | own check met at every pin, worst 0.381 ns at the slow corner (route-11); sign-off clocks check met | route-11 own check, signoff-6 |
-| Clock insertion delay and skew | 3.0 ns and 0.6 ns | clk 2.505 to 2.801 ns, skew 0.296 ns; adc_clk 0.112 ns; pclk 0.017 ns | route-11 own check |
-| Clock trunks on Metal4 and Metal5, double rule | every trunk net | 83 of 1073 nets miss (short segments that the detailed router lays at the default width, or at single spacing) | route-11 own check, open |
-| Idle standard-cell power | at most 15% of full load | 5.85% (typical corner, extracted) | route-11 own check |
-| Static IR drop | at most 2% per rail | 0.106% | signoff-6 |
-| DRC and LVS | clean | 0 markers, LVS clean | signoff-6 |
-| Sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF FAIL: 28 passed, slack failed at one endpoint by 16 ps | signoff-6 |
+| Size | about 105,000 cells planned, ceiling 210,000 | 141,075 synthesized at two lines, 176,355 placed | signoff-7 |
+| Outline | 1.25:1 at 62% starting utilization | core 2825.76 x 2260.44 um (61.9% at the floorplan), 73.3% placed | signoff-7 |
+| Data transition | 0.8 ns | met at every pin, corner and mode; worst 0.759 ns at the slow corner | signoff-7 |
+| Clock transition | 0.4 ns at every tree pin, each corner and mode (sign-off: 150 ps at register clock pins, typical corner) | own check met at every pin, worst 0.370 ns at the slow corner; sign-off 105.2 ps | route-15 own check, signoff-7 |
+| Clock insertion delay and skew | 3.0 ns and 0.6 ns | clk 2.506 to 2.802 ns, skew 0.296 ns; adc_clk 0.125 ns; pclk 0.021 ns | route-15 own check |
+| Clock trunks on Metal4 and Metal5, double rule | every trunk net | 23 of 1074 nets miss (short stretches that the detailed router lays at the default width, or at single spacing) | route-15 own check, open |
+| Idle standard-cell power | at most 15% of full load | 5.85% (typical corner, extracted) | route-15 own check |
+| Static IR drop | at most 2% per rail | 0.106% | signoff-7 |
+| DRC and LVS | clean | 0 markers, LVS clean (the kit's extra rules and density not run) | signoff-7 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS, 29 passed | signoff-7 |
 
 Figures come from the runs named, each with its row in
 [runs/README.rst](runs/README.rst) and its record.
@@ -63,13 +59,14 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks beside the flow at full size (synthesis, floorplan, placement, clock
-tree, global and detailed routing). The routed layout is then held to legal
+tree, global and detailed routing). The routing stage includes the trunk repair. The routed layout is then held to legal
 placement, connected supplies, no router DRC marker and slack that
 signoff/pending does not list, and proved equal to the RTL; the placed
 layout is held to the floorplan and scan targets and to the sign-off
 command's early checks. `.ci/run` installs what it needs and calls it. The
 ECO stage, the GDS and the whole sign-off run are left to `make signoff`,
-which takes about an hour.
+which takes about two hours: about an hour to rebuild the layout, six
+minutes of own checks and 36 minutes for the sign-off command (signoff-7).
 
 `make signoff` rebuilds everything to GDS and runs the project's own checks
 (clock trunks, clock slew, insertion delay and skew, scan shift, four-state
