@@ -63,6 +63,13 @@ Figures of the run
     power_mw=223.81 (clock 75.30)  ir_drop_pct=0.106
     coverage: lines 99.2%, branches 98.2%; mutants 96.7% (control 100%)
 
+Rebuild
+-------
+
+A clean clone of commit ``e49fbf9`` passed ``.ci/run`` with an empty home
+folder in 18.9 minutes, and its routed layout (``5_route.def``) equals
+route-15's byte for byte.
+
 What the run does not cover
 ---------------------------
 
