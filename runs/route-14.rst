@@ -125,4 +125,9 @@ Metal5 stretches at the default width, 9 and 11 gaps of single spacing on
 Metal4 and Metal5, and 11 stretches or vias below Metal4 away from a pin.
 The routing stage had left one such net; the routes of the ECO stage's
 repair rounds bring the rest back, and the ECO-stage repair of route-15b
-was too slow to keep. The row stays on the pending list with this figure.
+was too slow to keep. A last trial on route-15's written layout, not kept:
+the trunk nets off the rule routed again with a plain detailed route (not
+first), two rounds: the flow's finder counted 24, then 18, then 19, in
+21 minutes. The row stays on the pending list with this figure; a repair
+that holds the trunk wire through the ECO stage's routes, rather than one
+that mends it afterwards, is the next candidate.
