@@ -64,7 +64,7 @@ LAYOUT_PIN ?= taskset -c 0-3
 CTS_INPUTS := $(LAYOUT_DIR)/3_place.def $(LAYOUT_SETUP) flow/cts.tcl flow/clock_trunk.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.def $(LAYOUT_SETUP) flow/route.tcl flow/trunk_repair.tcl tools/route_steps.tcl
 FINISH_INPUTS := $(LAYOUT_DIR)/5_route.def $(LAYOUT_SETUP) flow/finish.tcl
-ECO_INPUTS := $(LAYOUT_DIR)/6_final.def $(LAYOUT_SETUP) flow/eco.tcl
+ECO_INPUTS := $(LAYOUT_DIR)/6_final.def $(LAYOUT_SETUP) flow/eco.tcl flow/trunk_repair.tcl
 ECO_VIEWS := $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/sestri_bf.v $(LAYOUT_DIR)/sestri_bf.lef \
   $(LAYOUT_DIR)/sestri_bf.sdc $(LAYOUT_DIR)/sestri_bf.spef
 CLOCK_CHECK := $(LAYOUT_PIN) laypnr -exit -no_splash -threads 4
