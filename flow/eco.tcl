@@ -97,6 +97,33 @@ foreach net $chain_nets {
 global_route -end_incremental
 detailed_route -output_drc $layout_dir/7_eco_drc.rpt -verbose 1
 
+# Keep the trunk's cells in place
+# The legalization of the repair rounds moves the buffers, clock gates and
+# antenna cells on trunk nets by a few microns, and the router then routes
+# those nets again, partly at the default width or on Metal3: 23 of the 31
+# trunk nets that route-16a's rounds left off the double rule had such a
+# move. With these cells locked until the stage's last route, route-16i
+# ends with 11 trunk nets off the rule (route-15: 23). The rest are nets
+# that the routes push aside; holding the trunk against that was tried in
+# route-16a to route-16h and cost timing and slew (see the route-16
+# record).
+set trunk_cells [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set trunk_cells [$inst getName] $inst
+    }
+  }
+}
+dict for {name inst} $trunk_cells {
+  $inst setPlacementStatus LOCKED
+}
+puts "ECO: [dict size $trunk_cells] cells on trunk nets locked in place"
+
 flow_repair_routed $rules 0.35 0.15 4 12 15
 
 # Repair slew and load on the scan_en and test_mode nets
@@ -208,6 +235,14 @@ set_max_transition $eco_slew_target [current_design]
 puts "ECO: pins above $eco_slew_target ns of slew on the full extraction:"
 report_check_types -max_slew -violators -format end
 flow_repair_routed $rules 0.35 0.15 2 0 15
+
+# Free the trunk's cells again and count the trunk nets off the rule
+dict for {name inst} $trunk_cells {
+  $inst setPlacementStatus PLACED
+}
+source flow/trunk_repair.tcl
+set missing [trunk_nets_missing_rule]
+puts "ECO: [llength $missing] trunk nets miss the double rule: [lmap net $missing {$net getName}]"
 
 # Check slew and load on the full extraction
 # The constraints are read again, which puts back the limits of the
