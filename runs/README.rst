@@ -301,9 +301,100 @@ before the tree, and DRC is not counted before detailed routing.
      - n/a
      - 0
      - SIGNOFF PASS: 29 passed
+   * - route-16a
+     - 2
+     - ECO, kept trunk wire put back, trunk held for one route
+     - +0.236
+     - 0.0
+     - +0.151
+     - n/a
+     - 0
+     - 24 trunk nets off the rule, 9 pins over slew up to 1.20 ns; stopped
+   * - route-16b
+     - 2
+     - ECO as 16a, trunk cells locked
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - held route unfinished after 16 min; stopped
+   * - route-16c
+     - 2
+     - ECO, trunk held as special shapes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every round undone by the placement check; stopped
+   * - route-16d
+     - 2
+     - ECO, trunk held behind spaced obstructions
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every round undone for the router's count; stopped
+   * - route-16f
+     - 2
+     - ECO, trunk held through the stage
+     - +0.215
+     - 0.0
+     - +0.142
+     - n/a
+     - 0
+     - 1 trunk net off the rule, 127 pins over slew up to 2.01 ns; not kept
+   * - route-16g
+     - 2
+     - ECO, trunk cells locked, trunk repair with the rest held
+     - +0.221
+     - 0.0
+     - +0.150
+     - n/a
+     - 0
+     - 9 trunk nets off the rule (own check)
+   * - signoff-8
+     - 2
+     - sign-off of route-16g, stopped after slack
+     - -0.002
+     - n/a
+     - +0.127
+     - n/a
+     - n/a
+     - slack failed on one endpoint; stopped, no figures
+   * - route-16h
+     - 2
+     - ECO as 16g, 0.45 ns setup in hand
+     - +0.216
+     - 0.0
+     - +0.070
+     - n/a
+     - 0
+     - 6 trunk nets off the rule, 72 pins over slew up to 1.51 ns; not kept
+   * - route-16i
+     - 2
+     - ECO on the routed layout, trunk cells locked
+     - +0.222
+     - 0.0
+     - +0.150
+     - n/a
+     - 0
+     - 11 trunk nets off the rule (own check; route-15: 23)
 
-Slack of route-2 to route-15 is the flow's own extraction at the slow corner; slack of
-signoff-1 to signoff-7 is the sign-off command's, and its hold figure is the worst over
+   * - signoff-9
+     - 2
+     - whole sign-off of route-16i
+     - +0.032
+     - 0.0
+     - +0.131
+     - n/a
+     - 0
+     - SIGNOFF PASS: 29 passed
+
+Slack of route-2 to route-16i is the flow's own extraction at the slow corner; slack of
+signoff-1 to signoff-9 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
 layer adjustments; detailed routing ended with no marker.
@@ -325,3 +416,5 @@ Records:
 * `Sixth whole sign-off run <signoff-6.rst>`_ (signoff-6, on route-10)
 * `The trunk rule and slew near the limit <route-14.rst>`_ (route-14 to route-15)
 * `Seventh whole sign-off run <signoff-7.rst>`_ (signoff-7, on route-15)
+* `The clock trunk held through the ECO stage <route-16.rst>`_ (route-16a to route-16i, signoff-8)
+* `Ninth whole sign-off run <signoff-9.rst>`_ (signoff-9, on route-16i)
