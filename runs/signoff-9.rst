@@ -69,7 +69,9 @@ Rebuild
 
 The ECO stage of commit ``118f860`` (whose comments were written after
 route-16i was built) was run again on route-16i's routing-stage layout:
-its ``7_eco.def`` equals route-16i's byte for byte.
+its ``7_eco.def`` equals route-16i's byte for byte. A clean clone of commit
+``ad81335`` passed ``.ci/run`` with an empty home folder in 15.8 minutes,
+and its routed layout (``5_route.def``) equals route-16i's byte for byte.
 
 What the run does not cover
 ---------------------------
