@@ -1,13 +1,13 @@
 # Core clock trunk
 #
-# clk enters at the head of the west channel. The trunk runs down that
-# channel on Metal4 and along the bands on Metal5, so that no clock wire
+# clk enters at the head of the west channel. The trunk runs down both
+# channels on Metal4 and along the bands on Metal5, so that no clock wire
 # above the leaf trees has to cross an SRAM strip where the strip blocks
 # Metal1 to Metal4. It feeds one tap in each region that is free of SRAMs:
-# the west region, the upper band, the lower band and the east region. The
-# tree builder then builds a tree below each tap and each clock gate, within
-# that region. The trunk cells are placed here, from the SRAM placement, and
-# kept from later repair.
+# the west region, the upper band, each half of the lower band and the east
+# region. The tree builder then builds a tree below each tap and each clock
+# gate, within that region. The trunk cells are placed here, from the SRAM
+# placement, and kept from later repair.
 #
 # Procedures: trunk_geometry reads the regions and channels from the placed
 # SRAMs; trunk_build moves the sinks of clk onto the taps and builds the
@@ -47,6 +47,7 @@ proc trunk_geometry {} {
   dict set geometry middle [expr {([lindex $strips 1 0] + [lindex $strips 2 1]) / 2}]
   dict set geometry west_channel [expr {([lindex $columns 0 1] + [lindex $columns 1 0]) / 2}]
   dict set geometry east_channel [expr {([lindex $columns 1 1] + [lindex $columns 2 0]) / 2}]
+  dict set geometry band_split [expr {([dict get $geometry west_channel] + [dict get $geometry east_channel]) / 2}]
   return $geometry
 }
 
@@ -61,7 +62,10 @@ proc trunk_region {geometry x y} {
   if {$y > [dict get $geometry middle]} {
     return upper
   }
-  return lower
+  if {$x < [dict get $geometry band_split]} {
+    return lower_west
+  }
+  return lower_east
 }
 
 proc trunk_place {inst x y} {
@@ -165,25 +169,35 @@ proc trunk_build {geometry} {
   }
   puts "Clock trunk: [llength $removed] tree buffers spanning several regions taken out"
 
-  # Root at the mouth of the west channel in the upper band, and a repeater
-  # at its mouth in the lower band; the wire between runs down the channel.
-  # The root drives the channel alone, and a band driver beside it feeds the
-  # upper and west taps, so that the path to the lower band and the east
-  # region, the longest of the trunk, carries no other load and needs no
-  # repeater down the channel.
+  # Root at the mouth of the west channel in the upper band, and a band
+  # driver beside it for the upper and west taps
   set root_y [expr {[dict get $geometry upper_top] - 8.0}]
   set root [trunk_buffer clock_trunk_root $west_channel $root_y]
   [$root findITerm A] connect $clock_net
-  set channel [trunk_buffer clock_trunk_channel $west_channel [expr {[dict get $geometry upper_bottom] + 2.0}]]
-  trunk_drive $root $channel
   set band [trunk_buffer clock_trunk_band $west_channel [expr {$root_y - 8.0}]]
   trunk_drive $root $band
-  set lower [trunk_buffer clock_trunk_lower $west_channel [expr {[dict get $geometry lower_top] - 8.0}]]
+
+  # Run down each channel from a driver at its mouth in the upper band to a
+  # repeater at its mouth in the lower band
+  # Each channel feeds the half of the lower band on its side. The east
+  # region, at mid-height, is fed from the east channel's upper driver, since
+  # the way through the lower band is about 0.8 mm longer.
+  set upper_mouth [expr {[dict get $geometry upper_bottom] + 2.0}]
+  set lower_mouth [expr {[dict get $geometry lower_top] - 8.0}]
+  set channel [trunk_buffer clock_trunk_channel $west_channel $upper_mouth]
+  trunk_drive $root $channel
+  set lower [trunk_buffer clock_trunk_lower $west_channel $lower_mouth]
   trunk_drive $channel $lower
+  set east_channel [dict get $geometry east_channel]
+  set east_upper [trunk_buffer clock_trunk_east_channel $east_channel $upper_mouth]
+  trunk_drive $root $east_upper
+  set east_lower [trunk_buffer clock_trunk_east_lower $east_channel $lower_mouth]
+  trunk_drive $east_upper $east_lower
 
   # One tap in each region, at the centre of its sinks, fed along the band
-  # from the band driver (upper band, west region) or from the lower repeater
-  # (lower band, east region)
+  # from the band driver (upper band, west region), from a channel's lower
+  # repeater (lower band) or from the east channel's upper driver (east
+  # region)
   set tap_nets {}
   dict for {region iterms} $frontier {
     set sum_x 0.0
@@ -199,10 +213,23 @@ proc trunk_build {geometry} {
     foreach iterm $iterms {
       $iterm connect [[$tap findITerm X] getNet]
     }
-    if {$region in {upper west}} {
-      trunk_drive $band $tap
-    } else {
-      trunk_drive $lower $tap
+    switch $region {
+      upper -
+      west {
+        trunk_drive $band $tap
+      }
+      lower_west {
+        trunk_drive $lower $tap
+      }
+      lower_east {
+        trunk_drive $east_lower $tap
+      }
+      east {
+        trunk_drive $east_upper $tap
+      }
+      default {
+        error "trunk: no driver for the $region region"
+      }
     }
     lappend tap_nets [[$tap findITerm X] getNet]
     puts [format "Clock trunk: tap in the %s region at (%.0f, %.0f) um with %d sinks" $region $x $y [llength $iterms]]

@@ -67,7 +67,8 @@ flow_clock_trees 8 $cluster_span 0.30 0.20
 source flow/clock_trunk.tcl
 set trunk_geometry [trunk_geometry]
 set tap_nets [trunk_build $trunk_geometry]
-foreach name {clock_trunk_root clock_trunk_band clock_trunk_channel clock_trunk_lower} {
+foreach name {clock_trunk_root clock_trunk_band clock_trunk_channel clock_trunk_lower
+  clock_trunk_east_channel clock_trunk_east_lower} {
   set_dont_touch [get_cells $name]
 }
 foreach net $tap_nets {
