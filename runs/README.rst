@@ -392,9 +392,54 @@ before the tree, and DRC is not counted before detailed routing.
      - n/a
      - 0
      - SIGNOFF PASS: 29 passed
+   * - route-17a
+     - 2
+     - trunk down both channels, east region along the lower band
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock tree target 2.733 ns (route-16i 2.548); stopped in the ECO stage
+   * - route-17b
+     - 2
+     - ECO, trunk down both channels, lower band in halves
+     - +0.244
+     - 0.0
+     - +0.151
+     - n/a
+     - 0
+     - 8 trunk nets off the rule (own check, of 1006)
+   * - route-17c
+     - 2
+     - ECO as 17b, trunk nets routed first in the rounds
+     - +0.244
+     - 0.0
+     - +0.151
+     - n/a
+     - 0
+     - layout identical to 17b; not kept
+   * - route-17d
+     - 2
+     - ECO as 17b, less global routing capacity at the strip corners
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8 to 10 trunk nets tapered in each round; stopped
+   * - signoff-10
+     - 2
+     - whole sign-off of route-17b
+     - +0.095
+     - 0.0
+     - +0.138
+     - n/a
+     - 0
+     - SIGNOFF PASS: 29 passed
 
-Slack of route-2 to route-16i is the flow's own extraction at the slow corner; slack of
-signoff-1 to signoff-9 is the sign-off command's, and its hold figure is the worst over
+Slack of route-2 to route-17d is the flow's own extraction at the slow corner; slack of
+signoff-1 to signoff-10 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
 layer adjustments; detailed routing ended with no marker.
@@ -418,3 +463,5 @@ Records:
 * `Seventh whole sign-off run <signoff-7.rst>`_ (signoff-7, on route-15)
 * `The clock trunk held through the ECO stage <route-16.rst>`_ (route-16a to route-16i, signoff-8)
 * `Ninth whole sign-off run <signoff-9.rst>`_ (signoff-9, on route-16i)
+* `The trunk down both channels <route-17.rst>`_ (route-17a to route-17d)
+* `Tenth whole sign-off run <signoff-10.rst>`_ (signoff-10, on route-17b)

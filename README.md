@@ -8,20 +8,20 @@ transmit, one sample of every line per 25 core cycles. The block is one flat
 level, `sestri_bf`, on IHP SG13G2 at 125 MHz for the long-life grade, and it
 is built at two lines (`NUM_LINES = 2`, see [runs/size.rst](runs/size.rst)).
 
-![Routed layout of route-16i, Metal1 to Metal5](runs/route-16i.png)
+![Routed layout of route-17b, Metal1 to Metal5](runs/route-17b.png)
 
-The design is **signed off by the sign-off command**: signoff-9, the whole
+The design is **signed off by the sign-off command**: signoff-10, the whole
 run of `signoff run signoff/sestri_bf.toml --record` in both modes on
-route-16i (the layout that commit `118f860` builds), ended in
+route-17b (the layout that commit `483fd5a` builds), ended in
 **SIGNOFF PASS** with 29 checks passed (frozen, rebuilt, levels, faults and
-record not applicable), setup +0.032 ns and hold +0.131 ns. One target of
+record not applicable), setup +0.095 ns and hold +0.138 ns. One target of
 the specification that the sign-off command does not judge is still missed:
 the double rule on the clock trunk nets, which the project's own trunk
-check fails on 11 of 1074 nets (23 on route-15), so `make signoff` fails on
+check fails on 8 of 1006 nets (11 on route-16i), so `make signoff` fails on
 that check. It stands in [signoff/pending](signoff/pending); the run and
-the trials behind it are recorded in [runs/signoff-9.rst](runs/signoff-9.rst),
-[runs/route-16.rst](runs/route-16.rst) and
-[runs/route-14.rst](runs/route-14.rst).
+the trials behind it are recorded in [runs/signoff-10.rst](runs/signoff-10.rst),
+[runs/route-17.rst](runs/route-17.rst), [runs/route-16.rst](runs/route-16.rst)
+and [runs/route-14.rst](runs/route-14.rst).
 
 **RTL freeze.** The RTL is frozen at commit `8e9a24a`, the last change to
 `rtl/`, which the first whole sign-off run called for (setup on the
@@ -34,20 +34,20 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner, long-life set-up | 8.0 ns, slack >= 0 | +0.032 ns | signoff-9 |
-| Hold, functional and scan shift modes | slack >= 0 | +0.131 ns, worst corner (fast), both modes | signoff-9 |
-| Throughput | at most 25 cycles per line sample | 25.000 | signoff-9 bench |
+| Core clock setup, slow corner, long-life set-up | 8.0 ns, slack >= 0 | +0.095 ns | signoff-10 |
+| Hold, functional and scan shift modes | slack >= 0 | +0.138 ns, worst corner (fast), both modes | signoff-10 |
+| Throughput | at most 25 cycles per line sample | 25.000 | signoff-10 bench |
 | Latency, last row read to output | at most 9 cycles | 8 cycles (RTL assertion, every run) | bench |
-| Size | about 105,000 cells planned, ceiling 210,000 | 141,075 synthesized at two lines, 175,440 placed | signoff-9 |
-| Outline | 1.25:1 at 62% starting utilization | core 2825.76 x 2260.44 um (61.9% at the floorplan), 73.2% placed | signoff-9 |
-| Data transition | 0.8 ns | met at every pin, corner and mode; worst 0.755 ns at the slow corner | signoff-9 |
-| Clock transition | 0.4 ns at every tree pin, each corner and mode (sign-off: 150 ps at register clock pins, typical corner) | own check met at every pin, worst 0.371 ns at the slow corner; sign-off 102.4 ps | route-16i own check, signoff-9 |
-| Clock insertion delay and skew | 3.0 ns and 0.6 ns | clk 2.488 to 2.785 ns, skew 0.297 ns; adc_clk 0.129 ns; pclk 0.020 ns | route-16i own check |
-| Clock trunks on Metal4 and Metal5, double rule | every trunk net | 11 of 1074 nets miss (short stretches that the detailed router lays at the default width, or at single spacing, west of the west channel) | route-16i own check, open |
-| Idle standard-cell power | at most 15% of full load | 5.84% (typical corner, extracted) | route-16i own check |
-| Static IR drop | at most 2% per rail | 0.106% | signoff-9 |
-| DRC and LVS | clean | 0 markers, LVS clean (the kit's extra rules and density not run) | signoff-9 |
-| Sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS, 29 passed | signoff-9 |
+| Size | about 105,000 cells planned, ceiling 210,000 | 141,075 synthesized at two lines, 176,225 placed | signoff-10 |
+| Outline | 1.25:1 at 62% starting utilization | core 2825.76 x 2260.44 um (61.9% at the floorplan), 73.1% placed | signoff-10 |
+| Data transition | 0.8 ns | met at every pin, corner and mode; worst 0.781 ns at the slow corner | signoff-10 |
+| Clock transition | 0.4 ns at every tree pin, each corner and mode (sign-off: 150 ps at register clock pins, typical corner) | own check met at every pin, worst 0.378 ns at the slow corner; sign-off 99.0 ps | route-17b own check, signoff-10 |
+| Clock insertion delay and skew | 3.0 ns and 0.6 ns | clk 2.324 to 2.614 ns, skew 0.289 ns; adc_clk 0.108 ns; pclk 0.018 ns | route-17b own check |
+| Clock trunks on Metal4 and Metal5, double rule | every trunk net | 8 of 1006 nets miss (short stretches that the detailed router lays at the default width, or at single spacing, at the southwest corner of the lower middle strip) | route-17b own check, open |
+| Idle standard-cell power | at most 15% of full load | 5.85% (typical corner, extracted) | route-17b own check |
+| Static IR drop | at most 2% per rail | 0.088% | signoff-10 |
+| DRC and LVS | clean | 0 markers, LVS clean (the kit's extra rules and density not run) | signoff-10 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS, 29 passed | signoff-10 |
 
 Figures come from the runs named, each with its row in
 [runs/README.rst](runs/README.rst) and its record.
@@ -67,7 +67,7 @@ layout is held to the floorplan and scan targets and to the sign-off
 command's early checks. `.ci/run` installs what it needs and calls it. The
 ECO stage, the GDS and the whole sign-off run are left to `make signoff`,
 which takes about two hours: about an hour to rebuild the layout, six
-minutes of own checks and 29 minutes for the sign-off command (signoff-9).
+minutes of own checks and 31 minutes for the sign-off command (signoff-10).
 
 `make signoff` rebuilds everything to GDS and runs the project's own checks
 (clock trunks, clock slew, insertion delay and skew, scan shift, four-state
@@ -101,13 +101,15 @@ The design is one level, so the flat timing of a hierarchy does not apply.
 
 ## Open items and known weaknesses
 
-* Clock trunk double rule: 11 of 1074 trunk nets miss it (route-16i), ten
-  of them in one crowded spot west of the west channel; the trials and what
-  limits it are in [runs/route-16.rst](runs/route-16.rst).
-* The trunk runs down the west channel only; the east region is reached
-  along the lower band (specification, *Clock tree and power grid*).
-* Setup margin at sign-off is 32 ps (signoff-9), on the apodization path;
-  on paths across the SRAM strips the flow's extraction reads up to 0.41 ns
-  more slack than sign-off's slow corner (route-16 record), and the ECO
-  stage keeps 0.35 ns in hand for that.
+* Clock trunk double rule: 8 of 1006 trunk nets miss it (route-17b), all
+  of them clock nets of the delay gather at the southwest corner of the
+  lower middle strip, where every Metal4 track is taken; the trials and
+  what limits it are in [runs/route-17.rst](runs/route-17.rst) and
+  [runs/route-16.rst](runs/route-16.rst).
+* Setup margin at sign-off is 95 ps (signoff-10), on the transport from the
+  ingest buffer across the SRAM strips; on such paths the flow's extraction
+  reads up to 0.41 ns more slack than sign-off's slow corner (route-16
+  record), and the ECO stage keeps 0.35 ns in hand for that.
+* The worst clock slew on the own check is 0.378 ns at the slow corner, 22
+  ps under the 0.4 ns limit (route-17b).
 * Sign-off's DRC leaves out the kit's extra rules and density.
