@@ -428,6 +428,33 @@ before the tree, and DRC is not counted before detailed routing.
      - n/a
      - n/a
      - 8 to 10 trunk nets tapered in each round; stopped
+   * - route-17e
+     - 2
+     - routing stage hold margin 0.15 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ECO rounds tapered 8 to 13 trunk nets; stopped
+   * - route-17f
+     - 2
+     - clock gates split by region, all moved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock tree target 2.731 ns; stopped at the clock tree stage
+   * - route-17g
+     - 2
+     - ECO, clock gates split by region (19 copies)
+     - +0.211
+     - 0.0
+     - +0.151
+     - n/a
+     - 0
+     - 9 trunk nets off the rule (flow's finder); not kept
    * - signoff-10
      - 2
      - whole sign-off of route-17b
@@ -438,7 +465,7 @@ before the tree, and DRC is not counted before detailed routing.
      - 0
      - SIGNOFF PASS: 29 passed
 
-Slack of route-2 to route-17d is the flow's own extraction at the slow corner; slack of
+Slack of route-2 to route-17g is the flow's own extraction at the slow corner; slack of
 signoff-1 to signoff-10 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
@@ -463,5 +490,5 @@ Records:
 * `Seventh whole sign-off run <signoff-7.rst>`_ (signoff-7, on route-15)
 * `The clock trunk held through the ECO stage <route-16.rst>`_ (route-16a to route-16i, signoff-8)
 * `Ninth whole sign-off run <signoff-9.rst>`_ (signoff-9, on route-16i)
-* `The trunk down both channels <route-17.rst>`_ (route-17a to route-17d)
+* `The trunk down both channels <route-17.rst>`_ (route-17a to route-17g)
 * `Tenth whole sign-off run <signoff-10.rst>`_ (signoff-10, on route-17b)

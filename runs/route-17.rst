@@ -14,7 +14,8 @@ west channel (see "route-16: the clock trunk held through the ECO stage").
 
 All runs here start from route-16i's placement (floorplan and placement
 unchanged, ``3_place.def`` identical) and change the clock tree stage or
-later stages only.
+later stages only. route-17b's change is commit ``483fd5a``; the changes of
+the other trials are not kept in the repository and are described here.
 
 The trunk as built from route-17b
 ---------------------------------
@@ -54,6 +55,19 @@ route-17c   17b's ECO stage with every trunk net given to the repair        ``7_
 route-17d   17b's ECO stage with global routing counting 30% less of        the rounds' routes tapered 9, 9, 9, 10, 9, 9 and 8
             Metal4 and Metal5 round both west corners of the middle         trunk nets (17b: 8, 9, 10, 8, 8, 8, 8, 8); stopped
             strips (135 x 135 um each)
+route-17e   17b with the routing stage's hold repair at the ECO stage's     routing stage hold +0.109 ns (17b: +0.065 ns); the
+            0.15 ns margin (0.10 ns before), so that the hold cells are     ECO stage's first round still added 3,987 hold cells
+            routed with the rest                                            and 1,280 repeaters, and its routes tapered 8, 10,
+                                                                            12 and 13 trunk nets; stopped
+route-17f   17b with each clock gate whose registers span regions split     the tree builder put inverters under the east tap,
+            into a copy per region, and every such gate moved into the      which the trunk's scripts do not follow; with them
+            region of most of its registers                                 kept out, the east tree was 0.36 ns slower (its
+                                                                            accumulator and output gates had moved) and the
+                                                                            branch target 2.731 ns; stopped
+route-17g   as 17f, with only the gates that get a copy moved: 19 copies    branch target 2.502 ns; routing stage 3 trunk nets
+            (delay gather bank gates 1, 2, 3, 5 and 7, the gather and       off the rule after its repair (17b: 0); ECO stage
+            transmit gates, the ingest gates)                               setup +0.211 ns, hold +0.151 ns, 9 trunk nets off
+                                                                            the rule; not kept
 ==========  ==============================================================  ===================================================
 
 route-17a's east region is reached down the east channel and then along the
@@ -133,3 +147,17 @@ as built                                                           12
 The counts are the flow's finder, which applies the trunk check's rule.
 Neither left a router violation, and neither closed the rule: the room is
 short over the whole corner, not beside the nets alone.
+
+route-17d, route-17e and route-17g then tried three different causes: the
+ECO stage's routes spreading into the corner (17d), the hold cells that the
+ECO stage adds after detailed routing (17e), and the gated trees that cross
+the corner (17g). None closed the rule. On route-17g the gather's trees no
+longer cross the corner, but the ECO stage's routes left 9 other trunk
+nets off the rule instead (a bank gate copy's tree, two adc_clk tree nets,
+a leaf net of the lower band's west tap, an SRAM branch net and three
+gather nets). The trunk rule therefore stays open at route-17b's 8 nets:
+the routing stage meets it, and the ECO stage's repairs, about 5,000 cells
+routed after the trunk, take the tracks that it needs wherever routing is
+short, which is west of the middle strips. Closing it needs fewer repairs
+after routing or more Metal4 there, which is a change of the floorplan or
+of the repair strategy.
