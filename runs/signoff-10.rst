@@ -64,6 +64,13 @@ Figures of the run
     power_mw=223.41 (clock 75.25)  ir_drop_pct=0.088
     coverage: lines 99.2%, branches 98.2%; mutants 96.7% (control 100%)
 
+Rebuild
+-------
+
+A clean clone of commit ``88e32dd`` passed ``.ci/run`` with an empty home
+folder in 18.2 minutes, and its routed layout (``5_route.def``) equals
+route-17b's byte for byte.
+
 What the run does not cover
 ---------------------------
 
