@@ -17,7 +17,7 @@ flow's own finder, which applies the trunk check's rule.
 Probes on route-15's layouts
 ----------------------------
 
-Each probe is a short laypnr session on the routed DEF; none is part of
+Each probe is a short session of the layout tool on the routed DEF; none is part of
 the flow.
 
 * Trunk nets marked special with their wire and rule in place: extraction

@@ -132,7 +132,7 @@ band), so their tree nets cross that corner.
 The routing stage keeps the rule there (0 nets off it on route-17b). The
 ECO stage's first repair round adds about 1,240 repeaters and 5,040 hold
 cells and routes 19,000 nets again, and its routes lay 8 trunk nets at the
-default width. Probes on route-16i's final layout (short laypnr sessions,
+default width. Probes on route-16i's final layout (short sessions of the layout tool,
 not part of the flow) routed the off-rule trunk nets again first, with the
 signal nets near them taken up as well:
 
