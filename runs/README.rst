@@ -455,6 +455,15 @@ before the tree, and DRC is not counted before detailed routing.
      - n/a
      - 0
      - 9 trunk nets off the rule (flow's finder); not kept
+   * - route-18
+     - 2
+     - ECO, whole flow again with two cuts a layer in the grid's via stacks
+     - +0.303
+     - 0.0
+     - +0.152
+     - n/a
+     - 0
+     - 12 trunk nets off the rule (own check, of 1005); not kept
    * - signoff-10
      - 2
      - whole sign-off of route-17b
@@ -465,7 +474,7 @@ before the tree, and DRC is not counted before detailed routing.
      - 0
      - SIGNOFF PASS: 29 passed
 
-Slack of route-2 to route-17g is the flow's own extraction at the slow corner; slack of
+Slack of route-2 to route-18 is the flow's own extraction at the slow corner; slack of
 signoff-1 to signoff-10 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
@@ -492,3 +501,4 @@ Records:
 * `Ninth whole sign-off run <signoff-9.rst>`_ (signoff-9, on route-16i)
 * `The trunk down both channels <route-17.rst>`_ (route-17a to route-17g)
 * `Tenth whole sign-off run <signoff-10.rst>`_ (signoff-10, on route-17b)
+* `Room for the trunk at the lower middle strip <route-18.rst>`_ (route-18 and probes on route-17b)

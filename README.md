@@ -104,12 +104,15 @@ The design is one level, so the flat timing of a hierarchy does not apply.
 * Clock trunk double rule: 8 of 1006 trunk nets miss it (route-17b), all
   of them clock nets of the delay gather at the southwest corner of the
   lower middle strip, where every Metal4 track is taken. The routing stage
-  meets the rule, and the ECO stage's repairs, about 5,000 cells routed
-  after the trunk, push these nets off it. Holding the trunk, giving it
-  routing room, repairing hold ahead of detailed routing and splitting the
-  gated trees by region (9 nets) did not close it; closing it needs fewer
-  repairs after routing or more Metal4 west of the middle strips. The
-  trials are in [runs/route-17.rst](runs/route-17.rst) and
+  meets the rule, and the ECO stage's repairs, about 10,000 hold buffers and
+  repeaters routed after the trunk, push these nets off it. Holding the
+  trunk, giving it routing room, repairing hold ahead of detailed routing,
+  splitting the gated trees by region (9 nets), freeing Metal4 under the
+  grid's straps (12 nets) and routing the corner or the whole layout again
+  after the repairs did not close it; closing it needs fewer repairs after
+  routing or more Metal4 west of the middle strips. The trials are in
+  [runs/route-18.rst](runs/route-18.rst),
+  [runs/route-17.rst](runs/route-17.rst) and
   [runs/route-16.rst](runs/route-16.rst).
 * Setup margin at sign-off is 95 ps (signoff-10), on the transport from the
   ingest buffer across the SRAM strips; on such paths the flow's extraction
