@@ -130,6 +130,11 @@ rerun with your positions.
 Route nothing of the chip over the block below TopMetal2. Signals inside
 the block use Metal1 to Metal5, and TopMetal1 carries its straps.
 
+The block's rows hold standard-cell fillers without decap cells, and its
+layout has no metal or Activ fill. Fill the block with the chip's fill, and
+check the density rules at the chip, since the block's sign-off ran its DRC
+without the kit's density and extra rules.
+
 
 Scan
 ====
