@@ -64,7 +64,8 @@ LAYOUT_PIN ?= taskset -c 0-3
 CTS_INPUTS := $(LAYOUT_DIR)/3_place.def $(LAYOUT_SETUP) flow/cts.tcl flow/clock_trunk.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.def $(LAYOUT_SETUP) flow/route.tcl flow/trunk_repair.tcl tools/route_steps.tcl
 FINISH_INPUTS := $(LAYOUT_DIR)/5_route.def $(LAYOUT_SETUP) flow/finish.tcl
-ECO_INPUTS := $(LAYOUT_DIR)/6_final.def $(LAYOUT_SETUP) flow/eco.tcl flow/trunk_repair.tcl
+ECO_INPUTS := $(LAYOUT_DIR)/6_final.def $(LAYOUT_SETUP) flow/eco.tcl flow/eco_trunk.tcl flow/trunk_repair.tcl \
+  tools/route_steps.tcl
 ECO_VIEWS := $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/sestri_bf.v $(LAYOUT_DIR)/sestri_bf.lef \
   $(LAYOUT_DIR)/sestri_bf.sdc $(LAYOUT_DIR)/sestri_bf.spef
 CLOCK_CHECK := $(LAYOUT_PIN) laypnr -exit -no_splash -threads 4
@@ -98,6 +99,7 @@ $(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/6_final.sum
 $(ECO_VIEWS) &: $(LAYOUT_DIR)/7_eco.sum
 	@rm -f $(ECO_VIEWS)
 	$(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/7_eco.log flow/eco.tcl
+	$(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/7_eco_trunk.log flow/eco_trunk.tcl
 
 # Timing models, one corner a session
 $(LAYOUT_DIR)/sestri_bf_%.lib: $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/sestri_bf.spef flow/views.tcl

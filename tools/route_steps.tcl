@@ -12,3 +12,10 @@
 proc flow_route_nets_first {names drc_file} {
   detailed_route -first_nets $names -no_timing -output_drc $drc_file -verbose 1
 }
+
+# Route nets again ahead of all others, with wire between the tracks
+# As above, with -spread_off_track, which lets the router lay wire between
+# the tracks and gives the upper layers more tracks where they are full.
+proc flow_route_nets_first_spread {names drc_file} {
+  detailed_route -first_nets $names -no_timing -spread_off_track -output_drc $drc_file -verbose 1
+}
