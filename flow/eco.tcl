@@ -1,8 +1,8 @@
 # ECO stage
 #
-# Repairs what the routed layout still misses on extracted parasitics, then
-# writes the layout and the hand-off views: netlist, abstract, constraints and
-# parasitics.
+# Repairs what the routed layout still misses on extracted parasitics. The
+# trunk repair and the hand-off views (netlist, abstract, constraints and
+# parasitics) follow in flow/eco_trunk.tcl.
 
 set ::clock_tree_built 1
 set design_source build/layout/6_final.def
@@ -236,35 +236,10 @@ puts "ECO: pins above $eco_slew_target ns of slew on the full extraction:"
 report_check_types -max_slew -violators -format end
 flow_repair_routed $rules 0.35 0.15 2 0 15
 
-# Free the trunk's cells again and count the trunk nets off the rule
+# Free the trunk's cells again and write the repaired layout
+# The trunk repair that follows runs in a session of its own, from this file.
 dict for {name inst} $trunk_cells {
   $inst setPlacementStatus PLACED
 }
-source flow/trunk_repair.tcl
-set missing [trunk_nets_missing_rule]
-puts "ECO: [llength $missing] trunk nets miss the double rule: [lmap net $missing {$net getName}]"
-
-# Check slew and load on the full extraction
-# The constraints are read again, which puts back the limits of the
-# specification.
-extract_parasitics -ext_model_file $rules
-write_spef $layout_dir/7_eco_slew.spef
-read_spef $layout_dir/7_eco_slew.spef
-load_mode_constraints
-report_check_types -max_slew -max_capacitance -violators -format end
-
-# Fill again and write the layout
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement
 source flow/supplies.tcl
-write_def $layout_dir/7_eco.def
-write_verilog $layout_dir/sestri_bf.v
-write_abstract_lef -bloat_occupied_layers $layout_dir/sestri_bf.lef
-write_sdc $layout_dir/sestri_bf.sdc
-
-# Extract and write the parasitics
-# The kit's rules hold one model, so the one file serves every corner.
-extract_parasitics -ext_model_file $rules
-write_spef $layout_dir/sestri_bf.spef
-read_spef $layout_dir/sestri_bf.spef
-report_slack "after repair"
+write_def $layout_dir/7_eco_rounds.def

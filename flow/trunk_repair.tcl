@@ -169,10 +169,10 @@ proc trunk_nets_missing_rule {} {
 
 # Route the trunk nets that miss the rule again, in up to the given rounds
 # Each round takes the wire off those nets and routes them ahead of all
-# others; the rounds end early once no net misses the rule or a round gains
-# none. The router's violations go to the given file. Returns the number of
-# trunk nets that still miss the rule.
-proc trunk_repair {rounds label drc_file} {
+# others with the given routing procedure; the rounds end early once no net
+# misses the rule or a round gains none. The router's violations go to the
+# given file. Returns the number of trunk nets that still miss the rule.
+proc trunk_repair {rounds label drc_file {route flow_route_nets_first}} {
   set missing [trunk_nets_missing_rule]
   set last [llength $missing]
   puts "$label: $last trunk nets miss the double rule"
@@ -185,7 +185,7 @@ proc trunk_repair {rounds label drc_file} {
       }
     }
     global_route -end_incremental
-    flow_route_nets_first [lmap net $missing {$net getName}] $drc_file
+    $route [lmap net $missing {$net getName}] $drc_file
     set missing [trunk_nets_missing_rule]
     puts "$label, round $round: [llength $missing] trunk nets miss the double rule"
     if {[llength $missing] >= $last} {
