@@ -464,6 +464,60 @@ before the tree, and DRC is not counted before detailed routing.
      - n/a
      - 0
      - 12 trunk nets off the rule (own check, of 1005); not kept
+   * - route-19a
+     - 2
+     - ECO, trunk repair between the tracks in the rounds' session
+     - +0.244
+     - 0.0
+     - +0.151
+     - n/a
+     - 0
+     - 10 trunk nets off the rule (flow's finder); not kept
+   * - route-19b
+     - 2
+     - as 19a, rounds routed between the tracks too
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 trunk nets off the rule before the trunk repair; stopped
+   * - route-19c
+     - 2
+     - as 19a on route-18's layout
+     - +0.303
+     - 0.0
+     - +0.152
+     - n/a
+     - 0
+     - 10 trunk nets off the rule (flow's finder); not kept
+   * - route-19d
+     - 2
+     - ECO, trunk repair in a session of its own
+     - +0.244
+     - 0.0
+     - +0.097
+     - n/a
+     - 0
+     - 4 trunk nets off the rule (flow's finder); not kept
+   * - route-19e
+     - 2
+     - as 19d, then a repair round and the trunk repair again
+     - +0.244
+     - 0.0
+     - +0.151
+     - n/a
+     - 0
+     - 4 trunk nets off the rule (flow's finder); last repair gained none; not kept
+   * - route-19f
+     - 2
+     - as 19d, then a repair round
+     - +0.244
+     - 0.0
+     - +0.151
+     - n/a
+     - 0
+     - 4 trunk nets off the rule (own check, of 1006)
    * - signoff-10
      - 2
      - whole sign-off of route-17b
@@ -473,9 +527,18 @@ before the tree, and DRC is not counted before detailed routing.
      - n/a
      - 0
      - SIGNOFF PASS: 29 passed
+   * - signoff-11
+     - 2
+     - whole sign-off of route-19f
+     - +0.093
+     - 0.0
+     - +0.139
+     - n/a
+     - 0
+     - SIGNOFF PASS: 29 passed
 
-Slack of route-2 to route-18 is the flow's own extraction at the slow corner; slack of
-signoff-1 to signoff-10 is the sign-off command's, and its hold figure is the worst over
+Slack of route-2 to route-19f is the flow's own extraction at the slow corner; slack of
+signoff-1 to signoff-11 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
 layer adjustments; detailed routing ended with no marker.
@@ -502,3 +565,5 @@ Records:
 * `The trunk down both channels <route-17.rst>`_ (route-17a to route-17g)
 * `Tenth whole sign-off run <signoff-10.rst>`_ (signoff-10, on route-17b)
 * `Room for the trunk at the lower middle strip <route-18.rst>`_ (route-18 and probes on route-17b)
+* `The trunk repaired after the ECO rounds <route-19.rst>`_ (route-19a to route-19f)
+* `Eleventh whole sign-off run <signoff-11.rst>`_ (signoff-11, on route-19f)

@@ -89,5 +89,7 @@ middle strips block Metal4 from x 542 to 2679 um except in the channels. The
 delay gather's bank gates stand in the west region and clock registers on
 both sides of that corner, so their tree nets cross it, as do the signal
 traffic between the bands and the ECO stage's repairs on it. With the
-floorplan and the repairs as they are, the best figure stays route-17b's:
-8 of 1006 trunk nets off the rule.
+floorplan and the repairs as they are, the best figure after these runs
+stayed route-17b's, 8 of 1006 trunk nets off the rule, until route-19
+repaired the trunk after the rounds (see "route-19: the trunk repaired
+after the ECO rounds").
