@@ -64,6 +64,13 @@ Figures of the run
     power_mw=223.67 (clock 75.28)  ir_drop_pct=0.091
     coverage: lines 99.2%, branches 98.2%; mutants 96.7% (control 100%)
 
+Rebuild
+-------
+
+A clean clone of commit ``a2fcb08`` passed ``.ci/run`` with an empty home
+folder in 16.3 minutes, and its routed layout (``5_route.def``) equals
+route-19f's byte for byte.
+
 What the run does not cover
 ---------------------------
 
