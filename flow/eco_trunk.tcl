@@ -1,4 +1,4 @@
-# ECO stage, trunk repair and hand-off views
+# ECO stage, trunk repair
 
 set ::clock_tree_built 1
 set design_source build/layout/7_eco_rounds.def
@@ -60,27 +60,15 @@ flow_repair_routed $rules 0.35 0.15 1 0 15
 set missing [trunk_nets_missing_rule]
 puts "ECO: [llength $missing] trunk nets miss the double rule: [lmap net $missing {$net getName}]"
 
-# Check slew and load on the full extraction
-# The constraints are read again, which puts back the limits of the
-# specification.
-extract_parasitics -ext_model_file $rules
-write_spef $layout_dir/7_eco_slew.spef
-read_spef $layout_dir/7_eco_slew.spef
-load_mode_constraints
-report_check_types -max_slew -max_capacitance -violators -format end
-
-# Fill again and write the layout
+# Fill again and write the layout, with the trunk nets still off the rule
+# flow/restore_trunk.py gives those their routing stage's wire back, and
+# flow/eco_restore.tcl routes the others around it and writes the views.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 source flow/supplies.tcl
-write_def $layout_dir/7_eco.def
-write_verilog $layout_dir/sestri_bf.v
-write_abstract_lef -bloat_occupied_layers $layout_dir/sestri_bf.lef
-write_sdc $layout_dir/sestri_bf.sdc
-
-# Extract and write the parasitics
-# The kit's rules hold one model, so the one file serves every corner.
-extract_parasitics -ext_model_file $rules
-write_spef $layout_dir/sestri_bf.spef
-read_spef $layout_dir/sestri_bf.spef
-report_slack "after repair"
+write_def $layout_dir/7_eco_trunk.def
+set ch [open $layout_dir/7_eco_trunk_missing.txt w]
+foreach net $missing {
+  puts $ch [$net getName]
+}
+close $ch
