@@ -187,7 +187,7 @@ if {[llength $restored]} {
     lappend held_nets $net
   }
   puts "ECO: [llength $held_nets] trunk nets held and [llength $held_cells] of their cells locked through the repair round"
-  flow_repair_routed $rules 0.35 0.15 1 0 15
+  flow_repair_routed $rules 0.35 0.15 3 0 15
   foreach net $held_nets {
     $net clearSpecial
   }
