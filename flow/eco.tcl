@@ -1,8 +1,9 @@
 # ECO stage
 #
 # Repairs what the routed layout still misses on extracted parasitics. The
-# trunk repair and the hand-off views (netlist, abstract, constraints and
-# parasitics) follow in flow/eco_trunk.tcl.
+# trunk repair follows in flow/eco_trunk.tcl, and the restore of the trunk's
+# routed wire and the hand-off views (netlist, abstract, constraints and
+# parasitics) in flow/eco_restore.tcl.
 
 set ::clock_tree_built 1
 set design_source build/layout/6_final.def
