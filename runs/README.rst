@@ -536,9 +536,45 @@ before the tree, and DRC is not counted before detailed routing.
      - n/a
      - 0
      - SIGNOFF PASS: 29 passed
+   * - route-20a
+     - 2
+     - route-19f with the routing stage's wire restored on 4 trunk nets, one repair round
+     - +0.239
+     - 0.0
+     - +0.151
+     - n/a
+     - 0
+     - 0 trunk nets off the rule (own check, of 1006)
+   * - signoff-12
+     - 2
+     - whole sign-off of route-20a
+     - +0.137
+     - 0.0
+     - +0.139
+     - n/a
+     - 0
+     - SIGNOFF FAIL: electrical, 2 pins over the 0.8 ns slew limit (0.855 ns)
+   * - route-20b
+     - 2
+     - as 20a, up to three repair rounds
+     - +0.239
+     - 0.0
+     - +0.151
+     - n/a
+     - 0
+     - 0 trunk nets off the rule (own check, of 1006)
+   * - signoff-13
+     - 2
+     - whole sign-off of route-20b
+     - +0.138
+     - 0.0
+     - +0.139
+     - n/a
+     - 0
+     - SIGNOFF PASS: 29 passed; every own check passes
 
-Slack of route-2 to route-19f is the flow's own extraction at the slow corner; slack of
-signoff-1 to signoff-11 is the sign-off command's, and its hold figure is the worst over
+Slack of route-2 to route-20b is the flow's own extraction at the slow corner; slack of
+signoff-1 to signoff-13 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
 layer adjustments; detailed routing ended with no marker.
@@ -567,3 +603,6 @@ Records:
 * `Room for the trunk at the lower middle strip <route-18.rst>`_ (route-18 and probes on route-17b)
 * `The trunk repaired after the ECO rounds <route-19.rst>`_ (route-19a to route-19f)
 * `Eleventh whole sign-off run <signoff-11.rst>`_ (signoff-11, on route-19f)
+* `The routing stage's trunk wire restored <route-20.rst>`_ (route-20a and route-20b)
+* `Twelfth whole sign-off run <signoff-12.rst>`_ (signoff-12, on route-20a)
+* `Thirteenth whole sign-off run <signoff-13.rst>`_ (signoff-13, on route-20b)
