@@ -77,6 +77,19 @@ scan chains shift exactly, the four-state reset passes on the RTL and the
 netlist, the idle-power ratio is 5.85% and the routed netlist is equal to
 the RTL. signoff/pending is empty.
 
+Rebuild
+-------
+
+A clean clone of commit ``c98c8ec`` passed ``.ci/run`` with an empty home
+folder in 15.3 minutes, and its routed layout (``5_route.def``) equals
+route-20b's byte for byte. A second clean clone of the same commit ran
+``make signoff`` with an empty home folder: it rebuilt everything from the
+RTL in 73 minutes, its ``7_eco.def`` and routed netlist equal route-20b's
+byte for byte, every own check passed, and the sign-off command ended in
+SIGNOFF PASS with 29 checks passed and the same setup and hold slack. Its
+lock check was not applicable, as the command said, since the clone's
+folder has no lock beside it to compare with.
+
 What the run does not cover
 ---------------------------
 

@@ -68,8 +68,9 @@ signoff/pending does not list, and proved equal to the RTL; the placed
 layout is held to the floorplan and scan targets and to the sign-off
 command's early checks. `.ci/run` installs what it needs and calls it. The
 ECO stage, the GDS and the whole sign-off run are left to `make signoff`,
-which takes about two hours: about an hour to rebuild the layout, five
-minutes of own checks and 30 minutes for the sign-off command (signoff-13).
+which took 73 minutes from a clean clone of the commit that signoff-13
+records: about 40 minutes to rebuild the layout, five minutes of own checks
+and 28 minutes for the sign-off command.
 
 `make signoff` rebuilds everything to GDS and runs the project's own checks
 (clock trunks, clock slew, insertion delay and skew, scan shift, four-state
