@@ -563,6 +563,15 @@ before the tree, and DRC is not counted before detailed routing.
      - n/a
      - 0
      - 0 trunk nets off the rule (own check, of 1006)
+   * - route-20c
+     - 2
+     - restore straight after the ECO rounds, second session's trunk repair left out
+     - +0.235
+     - 0.0
+     - +0.151
+     - n/a
+     - 0
+     - 4 trunk nets off the rule (flow's finder); not kept
    * - signoff-13
      - 2
      - whole sign-off of route-20b
@@ -603,6 +612,6 @@ Records:
 * `Room for the trunk at the lower middle strip <route-18.rst>`_ (route-18 and probes on route-17b)
 * `The trunk repaired after the ECO rounds <route-19.rst>`_ (route-19a to route-19f)
 * `Eleventh whole sign-off run <signoff-11.rst>`_ (signoff-11, on route-19f)
-* `The routing stage's trunk wire restored <route-20.rst>`_ (route-20a and route-20b)
+* `The routing stage's trunk wire restored <route-20.rst>`_ (route-20a to route-20c)
 * `Twelfth whole sign-off run <signoff-12.rst>`_ (signoff-12, on route-20a)
 * `Thirteenth whole sign-off run <signoff-13.rst>`_ (signoff-13, on route-20b)

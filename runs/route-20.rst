@@ -75,6 +75,12 @@ route-20a   one round (commits ``73b6263`` and ``7896ed1``)                 0 tr
                                                                             read 2 pins over the slew limit
                                                                             (signoff-12)
 route-20b   up to three rounds (commit ``7fce667``)                         kept (below); signoff-13
+route-20c   as 20b, with the second session's trunk repair and its repair   8 nets restored, 486 neighbours
+            round left out, so that the restore starts from the rounds'     routed again (10 trunk nets); 4
+            layout (8 trunk nets off the rule) and the 1,418 hold buffers   trunk nets off the rule after the
+            of that round are not added                                     trunk repair beside the restored
+                                                                            wire and at the end; setup
+                                                                            +0.235 ns, hold +0.151 ns; not kept
 ==========  ==============================================================  ===================================
 
 ``make eco gds views`` rebuilt route-20a from route-19f's routed layout with
@@ -82,7 +88,9 @@ the ECO stage's three sessions; its ``7_eco.def`` equals, byte for byte,
 the one that the third session had written by hand from route-19f's final
 layout, and its ``7_eco_trunk.def`` equals route-19f's ``7_eco.def``.
 route-20b changes only the third session, which ran again from the same
-restored layout.
+restored layout. route-20c (a trial, not committed) shows that the second
+session's trunk repair is still needed: restoring all eight nets that the
+rounds push aside moves more neighbours than the corridor can take.
 
 The flow's figures on route-20b:
 
