@@ -140,13 +140,16 @@ Scan
 ====
 
 The block has full scan on eight chains, from ``scan_in[i]`` to
-``scan_out[i]``, of equal length within 1%. The chain lengths are recorded
-with the placement run. In scan shift, hold ``scan_en`` and ``test_mode`` at
-1. ``scan_en`` opens every clock gate, and ``test_mode`` holds the resets
-inactive.
+``scan_out[i]``, of equal length within 1%: chains 0 to 6 hold 2609
+flip-flops and chain 7 holds 2610 (route-20 record). In scan shift, hold
+``scan_en`` and ``test_mode`` at 1, and hold ``rst_n``, ``adc_rst_n`` and
+``presetn`` at 1. ``scan_en`` opens every clock gate, and ``test_mode``
+holds the synchronized resets inactive. The reset synchronizers themselves
+are in the chains and are cleared directly from the reset pins.
 
 A chain that crosses clock domains does so through one lockup latch, so the
-chains shift correctly from one tester source. The paths between domains
-have their hold check cut in both modes, because the domains are
-asynchronous in function. Pulse one clock domain per capture cycle, so that
-no capture depends on hold between domains.
+chains shift correctly from one tester source. In scan shift every path
+between the domains is timed for setup and hold, because one source drives
+all three clock pins. Capture runs under the functional constraints, which
+cut the hold check between the asynchronous domains, so pulse one clock
+domain per capture cycle and no capture depends on hold between domains.

@@ -13,7 +13,7 @@ Ports
 =====
 
 The module header lists the ports in this order. The parameter is
-``NUM_LINES`` (2 to 4, default 4).
+``NUM_LINES`` (2 to 4, default 2, the size that is built).
 
 .. list-table::
    :header-rows: 1
@@ -192,32 +192,34 @@ reaches the ADC side through this chain:
      - the cycle after t_m
    * - sequencer's tx_active register set
      - edge t_m + 8 ns
+   * - ingest's accept enable register set
+     - edge t_m + 16 ns
    * - first synchronizer flop on adc_clk
-     - holds 1 after an edge at or after t_m + 19 ns, holds 0 after an edge
-       at or before t_m + 5 ns
+     - holds 1 after an edge at or after t_m + 27 ns, holds 0 after an edge
+       at or before t_m + 13 ns
    * - second synchronizer flop
      - one adc_clk edge later
    * - acceptance of the word in the ADC input register
      - same cycle as the second flop's output
 
-The 19 ns are one clk cycle, the 8 ns bound of the crossing path (setup
+The 27 ns are two clk cycles, the 8 ns bound of the crossing path (setup
 included) and the largest clk insertion delay of 3.0 ns, with the adc_clk
-insertion taken as zero. The 5 ns are one clk cycle less the largest adc_clk
-insertion delay of 3.0 ns, with the clk insertion taken as zero. A word
+insertion taken as zero. The 13 ns are two clk cycles less the largest
+adc_clk insertion delay of 3.0 ns, with the clk insertion taken as zero. A word
 sampled at edge a is therefore judged by the first flop's value from edge
 a - T, where T is the adc_clk period. For T from 24 ns to 26 ns this gives
 the rule:
 
-- A tag-0 word sampled at or before t_m + 29 ns is not accepted.
-- The first tag-0 word sampled at or after t_m + 45 ns is accepted, unless
+- A tag-0 word sampled at or before t_m + 37 ns is not accepted.
+- The first tag-0 word sampled at or after t_m + 53 ns is accepted, unless
   an earlier one was.
-- Between t_m + 29 ns and t_m + 45 ns the outcome is not defined, and the
+- Between t_m + 37 ns and t_m + 53 ns the outcome is not defined, and the
   system must place no tag-0 word there.
 
-To make a given set the set 0, sample its tag-0 word 45 ns or more after
-t_m, and the tag-0 word of the set before it no later than t_m + 29 ns. At
-the nominal 200 ns per set, the tag-0 word of set 0 falls between t_m + 45
-ns and t_m + 229 ns. The receive delays count from set 0, so fire the
+To make a given set the set 0, sample its tag-0 word 53 ns or more after
+t_m, and the tag-0 word of the set before it no later than t_m + 37 ns. At
+the nominal 200 ns per set, the tag-0 word of set 0 falls between t_m + 53
+ns and t_m + 237 ns. The receive delays count from set 0, so fire the
 transmit at the time that set 0 represents.
 
 Spacing of transmits
@@ -539,7 +541,8 @@ Requests that meet
    * - APB write of 1 to a STATUS bit in the same cycle as its event
      - The event wins and the bit stays 1.
    * - APB write to WINDOW_MISS in the same cycle as an increment
-     - The clear wins and the increment of that cycle is lost.
+     - The count restarts from that cycle's increment, so the rows of that
+       cycle are kept.
    * - APB read of WINDOW_MISS or STATUS during a transmit
      - Returns the value in the clk cycle in which the core side serves the
        read.
@@ -556,9 +559,11 @@ Requests that meet
 Test ports
 ==========
 
-In scan shift, hold scan_en and test_mode at 1. All three clocks then run
-at 25 MHz from one source, and the resets are held inactive. The eight
-chains run from scan_in[i] to scan_out[i]. Their lengths are equal within
-1% and are recorded with the placement run. In the RTL scan_in is
+In scan shift, hold scan_en and test_mode at 1, and hold rst_n, adc_rst_n
+and presetn at 1, because the reset synchronizers are in the chains and
+their flip-flops are cleared directly from those pins. All three clocks
+then run at 25 MHz from one source. The eight chains run from scan_in[i] to
+scan_out[i]. Their lengths are equal within 1%: chains 0 to 6 hold 2609
+flip-flops and chain 7 holds 2610 (route-20 record). In the RTL scan_in is
 unconnected and scan_out is 0, because the chains are stitched during
 placement.

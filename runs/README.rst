@@ -582,7 +582,7 @@ before the tree, and DRC is not counted before detailed routing.
      - 0
      - SIGNOFF PASS: 29 passed; every own check passes
 
-Slack of route-2 to route-20b is the flow's own extraction at the slow corner; slack of
+Slack of route-2 to route-20c is the flow's own extraction at the slow corner; slack of
 signoff-1 to signoff-13 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the

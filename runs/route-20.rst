@@ -56,8 +56,8 @@ The ECO stage gets a third session:
 * ``flow/eco_restore.tcl`` holds the restored wire, takes up the nets within
   0.5 um of it and routes them again, their trunk nets first with wire
   allowed between the tracks, runs up to two rounds of trunk repair beside
-  it, releases it, and routes once more. One repair round at the 0.68 ns
-  slew target follows, with every trunk net held and the cells on them
+  it, releases it, and routes once more. Up to three repair rounds at the
+  0.68 ns slew target follow (one in route-20a), with every trunk net held and the cells on them
   locked. The session then checks slew and load on the full extraction,
   fills and writes the layout and the hand-off views.
 
@@ -92,6 +92,9 @@ restored layout. route-20c (a trial, not committed) shows that the second
 session's trunk repair is still needed: restoring all eight nets that the
 rounds push aside moves more neighbours than the corridor can take.
 
+route-20a ended its one repair round at setup +0.239 ns and hold
++0.151 ns by the flow's extraction.
+
 The flow's figures on route-20b:
 
 * ECO rounds and trunk session as route-19f: setup +0.244 ns, hold
@@ -110,7 +113,9 @@ The flow's figures on route-20b:
   +0.138 ns, hold +0.139 ns.
 
 Own checks on route-20b (``make -k -j4 clock-checks scan-shift reset-x
-power equiv`` on its layout; route-20a gave the same figures):
+power equiv SCAN_LAYOUT=build/layout/7_eco.def
+POWER_NETLIST=build/layout/sestri_bf.v EQUIV_DEF=build/layout/7_eco.def``;
+route-20a gave the same figures):
 
 =====================================  =======================================  ======
 Check                                  Result                                   Verdict

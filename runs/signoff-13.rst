@@ -69,7 +69,8 @@ Own checks
 ----------
 
 The project's own checks on the same layout (``make -k -j4 clock-checks
-scan-shift reset-x power equiv``) all pass; their figures are in the route-20
+scan-shift reset-x power equiv`` with the scan, power and equivalence
+checks pointed at the ECO stage's layout and netlist) all pass; their figures are in the route-20
 record: the trunk check finds every one of the 1006 trunk nets wholly on
 Metal4 and Metal5 at the double rule, clk spans 2.325 to 2.613 ns (skew
 0.289 ns), the worst clock slew is 0.378 ns at the slow corner, the eight

@@ -85,3 +85,21 @@ Also seen: with words still queued in the ingest FIFO when a transmit ends,
 which needs the ADC clock faster than the specification allows, the
 sequencer's ``set_counts`` assertion fires. Within the specification it does
 not.
+
+Marker window
+-------------
+
+The interface document's marker window was one core cycle early: it let the
+transmit-active register feed the ADC side's synchronizer, whereas the
+ingest's accept enable, one clk register later, does. The window is now
+"not accepted at or before t_m + 37 ns, accepted from t_m + 53 ns" (it was
+29 and 45 ns), and the bench's marker sweep holds each transmit to the
+corrected window. The bench, coverage, mutant and netlist simulation checks
+(``--only bench,coverage,mutants,gatesim``) passed with it. In the sweep a
+tag-0 word 35.7 ns after the marker edge was not taken and one at 43.7 ns
+was, both inside the undefined part of the window.
+
+Not exercised by the bench: an APB write to WINDOW_MISS in the same cycle
+as an increment. The interface document gives its outcome (the count
+restarts from that cycle's increment), but the bench cannot place the
+write on a chosen core cycle from the APB side, so no run checks it.

@@ -1736,14 +1736,14 @@ module sestri_bf_tb;
         pulse_marker(capture_ns - 260.0 + 8.0 * step);
         marker_edge_ns = marker_rise_ns + clk_half;
 
-        // Find the sets that the marker window allows (not taken by t_m + 29 ns, taken from t_m + 45 ns)
+        // Find the sets that the marker window allows (not taken by t_m + 37 ns, taken from t_m + 53 ns)
         first_allowed = -1;
         last_allowed = -1;
         for (int i = 0; i < 3 && last_allowed < 0; i++) begin
           offset = capture_ns + (i - 1) * set_period_ns() - marker_edge_ns;
-          if (offset > 29.0 && first_allowed < 0)
+          if (offset > 37.0 && first_allowed < 0)
             first_allowed = i;
-          if (offset >= 45.0)
+          if (offset >= 53.0)
             last_allowed = i;
         end
 
