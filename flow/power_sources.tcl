@@ -1,8 +1,9 @@
 # Drop-check feed points
 
-# Feed each rail where the chip's TopMetal2 straps cross the block's TopMetal1
-# straps (the integration notes, section Power). The chip runs its VDD straps
-# at y = 100 + 200 k um and its VSS straps at y = 200 + 200 k um.
+# Feed each rail where the chip's TopMetal2 straps cross the block's
+# TopMetal1 straps (the integration notes, section Power grid and drop). The
+# chip runs its VDD straps at y = 100 + 200 k um and its VSS straps at
+# y = 200 + 200 k um.
 set design_source [expr {[info exists ::env(SOURCES_DEF)] ? $::env(SOURCES_DEF) : "build/layout/6_final.def"}]
 set corners slow
 source flow/load.tcl
