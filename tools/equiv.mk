@@ -6,7 +6,7 @@ EQUIV_NETLIST_WRITER := laypnr -exit -no_splash -threads 4
 
 # Pick the last layout stage when the recipe runs, not when make reads this
 # file, so that a flow run earlier in the same call is the one checked
-EQUIV_DEF ?= $(or $(lastword $(sort $(wildcard build/layout/[0-9]_*.def))),build/layout/3_place.def)
+EQUIV_DEF ?= $(firstword $(wildcard $(addprefix build/layout/,7_eco.def 6_final.def 5_route.def 4_cts.def 3_place.def)) build/layout/3_place.def)
 
 # Leave the layout out of the prerequisites, so that a missing one fails the
 # check and does not start the flow. Hold scan_en low and leave the scan

@@ -108,18 +108,27 @@ $(ECO_VIEWS) &: $(LAYOUT_DIR)/7_eco.sum
 $(LAYOUT_DIR)/sestri_bf_%.lib: $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/sestri_bf.spef flow/views.tcl
 	VIEW_CORNER=$* $(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/views_$*.log flow/views.tcl
 
+# Scan shift constraints beside the functional ones that the ECO stage writes
+$(LAYOUT_DIR)/sestri_bf_shift.sdc: $(LAYOUT_DIR)/7_eco.def flow/shift_constraints.tcl $(LAYOUT_SETUP)
+	$(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/views_shift_sdc.log flow/shift_constraints.tcl
+
+# Drop-check feed points of the sign-off configuration, from the routed layout's straps
+# The file is committed, so run this after any change of the power grid.
+power-sources: $(LAYOUT_DIR)/6_final.def flow/power_sources.tcl
+	$(LAYOUT_PIN) laypnr -exit -no_splash flow/power_sources.tcl
+
 # Stream out the layout after the ECO with the kit's cell layouts
 $(LAYOUT_DIR)/sestri_bf.gds: $(LAYOUT_DIR)/7_eco.def flow/merge_gds.py
 	@rm -f $@
 	klayout -zz -rd def_file=$< -rd gds_file=$@ -r flow/merge_gds.py
 
-.PHONY: cts route final eco gds views clock-checks clock-trunks clock-slew clock-latency
+.PHONY: cts route final eco gds views power-sources clock-checks clock-trunks clock-slew clock-latency
 cts: $(LAYOUT_DIR)/4_cts.def
 route: $(LAYOUT_DIR)/5_route.def
 final: $(LAYOUT_DIR)/6_final.def
 eco: $(LAYOUT_DIR)/7_eco.def
 gds: $(LAYOUT_DIR)/sestri_bf.gds
-views: $(LAYOUT_DIR)/sestri_bf_slow.lib $(LAYOUT_DIR)/sestri_bf_fast.lib
+views: $(LAYOUT_DIR)/sestri_bf_slow.lib $(LAYOUT_DIR)/sestri_bf_fast.lib $(LAYOUT_DIR)/sestri_bf_shift.sdc
 
 # Leave the layout out of the prerequisites, so that a missing one fails the check and does not start the flow
 clock-checks: clock-trunks clock-slew clock-latency
