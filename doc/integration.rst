@@ -8,9 +8,18 @@ edge. Its outline is a 1.25:1 rectangle that is fixed at RTL freeze, and the
 abstract gives the final size and pin positions. These notes cover what the
 chip must provide around it.
 
-The hand-off holds the GDS, the LEF abstract, a Liberty timing model at the
-long-life corners, the netlist, the SPEF, the constraints of both modes and
-the long-life set-up script.
+The hand-off holds the GDS, the LEF abstract, Liberty timing models of the
+functional mode at the slow and fast long-life corners, the netlist, the
+SPEF, the constraints of both modes and the long-life set-up script. The
+constraints come twice. ``constraints/func.sdc`` and
+``constraints/shift.sdc`` are the sources: they read the set-up script,
+which applies the derates of the one corner whose library is loaded, and
+the sign-off command's procedure that places each port budget at the mean
+clock arrival. ``sestri_bf.sdc`` (functional) and ``sestri_bf_shift.sdc``
+(scan shift) are written from the final layout with the budgets resolved to
+numbers, so they stand alone, but they carry the larger late derates of the
+slow and fast corners together. Time one corner with the sources, or with
+the written files and that corner's derates from the set-up script.
 
 
 Port budgets
@@ -123,9 +132,10 @@ drop of the chip's TopMetal2 grid and pads up to the crossings comes on top,
 so it must fit within the chip's own share of the supply budget.
 
 The positions that the check assumes are listed with the power sources of
-the block's sign-off configuration. If your straps sit elsewhere, the feed
-points move by less than one pitch, and the block's drop check should be
-rerun with your positions.
+the block's sign-off configuration, which ``make power-sources`` writes from
+the routed layout. If your straps sit elsewhere, the feed points move by
+less than one pitch, and the block's drop check should be rerun with your
+positions.
 
 Route nothing of the chip over the block below TopMetal2. Signals inside
 the block use Metal1 to Metal5, and TopMetal1 carries its straps.
