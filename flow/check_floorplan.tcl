@@ -27,25 +27,36 @@ proc microns {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# Starting utilization of 62% over the synthesized netlist
+# Starting utilization of 62% over the scan netlist, in a 1.25:1 die
+# The scan netlist is the synthesized one with each flop on its scan twin.
 set netlist_file [open build/synth/sestri_bf.v]
 set netlist [read $netlist_file]
 close $netlist_file
-set synth_area 0.0
+set scan_area 0.0
 foreach {match master_name} [regexp -all -inline -line {^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s} $netlist] {
+  if {[regexp {^sg13g2_(df\w+)$} $master_name -> base]} {
+    set master_name sg13g2_s$base
+  }
   set master [[ord::get_db] findMaster $master_name]
-  set synth_area [expr {$synth_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {$master eq "NULL"} {
+    error "no master $master_name in the libraries"
+  }
+  set scan_area [expr {$scan_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 unset netlist
 set core [$block getCoreArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
-set start_utilization [expr {100.0 * $synth_area / ($core_width * $core_height)}]
+set start_utilization [expr {100.0 * $scan_area / ($core_width * $core_height)}]
 check utilization [expr {abs($start_utilization - 62.0) <= 0.5}] \
   [format "%.2f%% of the core at the start (target 62 +- 0.5)" $start_utilization]
-set aspect [expr {$core_width / $core_height}]
-check outline [expr {abs($aspect - 1.25) <= 0.0125}] \
-  [format "core %.2f x %.2f um, %.3f:1 (target 1.25:1 +- 1%%)" $core_width $core_height $aspect]
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+# Rounding to whole rows and tracks moves the ratio by under 0.25%
+check outline [expr {abs($aspect - 1.25) <= 0.003125}] \
+  [format "die %.2f x %.2f um, %.4f:1 (target 1.25:1 +- 0.25%%)" $die_width $die_height $aspect]
 
 # Twelve SRAMs in four strips, legal and with their pin edge towards their band
 set srams {}
