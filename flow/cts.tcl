@@ -56,6 +56,8 @@ foreach gate [lsort -unique [dict values $sram_branch]] {
 # at the typical one. Rules are put on the trunk nets only after timing
 # repair, which stops with ODB-0445 on a tree built with them.
 set cluster_span 120
+set clock_inverters [get_lib_cells */sg13g2_inv_*]
+set_dont_use $clock_inverters
 flow_clock_trees 8 $cluster_span 0.30 0.20
 
 # Replace the top of the core tree with the planned trunk
@@ -74,7 +76,12 @@ foreach name {clock_trunk_root clock_trunk_band clock_trunk_channel clock_trunk_
 foreach net $tap_nets {
   set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
 }
+# Build the taps' trees from buffers alone
+# The scripts that walk the trees follow buffers and clock gates, and on the
+# first build of the 1.25:1 die the builder put an inverter pair at the top of
+# the lower east tap's tree, which hid its registers from the tap balance.
 flow_clock_trees 8 $cluster_span 0.20 0.20 [lmap net $tap_nets {trunk_sta_net $net}]
+unset_dont_use $clock_inverters
 
 # Buffer the long trunk wires
 # The tree builder bounds the slew at the registers only. The root net spans
@@ -136,6 +143,32 @@ foreach name $repeaters_kept {
 # Time the tree from here on, in every mode
 set ::clock_tree_built 1
 load_mode_constraints
+
+# Drive the long nets of the trees with the strongest buffer
+# The tree builder sizes by straight wire, but a net whose loads lie on both
+# sides of the middle SRAM strips is routed round them: on the first build of
+# the 1.25:1 die an adc_clk net that spans 1.66 mm ran 2.08 mm and read
+# 0.409 ns at its far loads at the slow corner from a buf_8, and 0.341 ns
+# from a buf_16.
+set strongest [[ord::get_db] findMaster sg13g2_buf_16]
+set upsized 0
+foreach net [sta::find_all_clk_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$inst isDoNotTouch] || $master eq $strongest || ![string match sg13g2_buf_* [$master getName]]} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] > 1000 * $dbu} {
+    $inst swapMaster $strongest
+    incr upsized
+  }
+}
+puts "Clock trees: $upsized drivers of nets over 1 mm raised to [$strongest getName]"
 estimate_parasitics -placement
 trunk_balance $tap_nets 0.05
 
@@ -319,6 +352,30 @@ dict for {gate srams} $branch_srams {
     [$gate getName] $offset $cell $lateness $clock_mean]
 }
 
+# Take out the clock buffers that the moves above left without a load
+# On the first build of the 1.25:1 die a capture gate moved up from a leaf
+# buffer that drove nothing else, which then stood with a trunk net of its own.
+set emptied 1
+while {$emptied} {
+  set emptied 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      puts "Clock buffer [$inst getName] drives nothing and is taken out"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set emptied 1
+    }
+  }
+}
+
 # Raise the early branches of the core tree
 # The tree builder balances the branches behind clock gates against the rest
 # coarsely, and the trunk taps only by their mean: on route-8b the registers
@@ -402,7 +459,72 @@ repair_timing -hold -hold_margin 0.10
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Keep the trunk's cells clear of the grid's via stacks and of each other
+# A trunk net keeps twice the spacing up to its pins. On the first build of
+# the 1.25:1 die four trunk nets kept a stretch at the default width through
+# every repair round: three at a cell beside or under a TopMetal1 strap,
+# whose via stacks reach down to Metal1 at each rail of its net, and one
+# among eight clock buffers that legalization had packed into 10 um. Each
+# cell on a trunk net is moved at least 2 um off the strap columns, since a
+# pin 0.5 um off still had its way up to Metal4 pushed 1.5 um aside, and gets
+# a site free on either side.
+set strap_columns {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box getDY] > 10 * [$box getDX]} {
+        lappend strap_columns [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set column_clearance [expr {round(2.0 * $dbu)}]
+set trunk_cells [dict create]
+foreach net [sta::find_all_clk_nets] {
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {[$master isBlock] || $cell eq ""
+        || !([get_property $cell is_buffer] || [get_property $cell is_inverter] || [string match *lgcp* [$master getName]])} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+      dict set trunk_cells [$inst getName] $inst
+    }
+  }
+}
+set moved 0
+dict for {name inst} $trunk_cells {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  foreach column $strap_columns {
+    lassign $column left right
+    if {$x < $right + $column_clearance && $x + $width > $left - $column_clearance} {
+      set to_left [expr {$left - $column_clearance - $width}]
+      set to_right [expr {$right + $column_clearance}]
+      $inst setLocation [expr {abs($x - $to_left) <= abs($to_right - $x) ? $to_left : $to_right}] $y
+      incr moved
+      break
+    }
+  }
+}
+set padded [lmap inst [dict values $trunk_cells] {sta::db_to_sta_inst $inst}]
+set_placement_padding -instances $padded -left 1 -right 1
+puts "Clock trunk cells: [dict size $trunk_cells] on trunk nets, $moved moved off the strap columns"
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 check_placement -verbose
 
 # Report the tree and the slack
