@@ -107,7 +107,8 @@ set drc_file $layout_dir/5_route_drc.rpt
 detailed_route -output_drc $drc_file -verbose 1
 
 # Route the trunk nets that miss the double rule again
-set trunks_off_rule [trunk_repair 3 "Trunk repair" $drc_file]
+trunk_repair 3 "Trunk repair" $drc_file
+set trunks_off_rule [trunk_clear_repair 4 "Trunk repair in cleared room" $drc_file]
 report_line $report "Detailed route: $trunks_off_rule trunk nets miss the double rule after the trunk repair"
 
 # Count what the router left

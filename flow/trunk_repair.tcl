@@ -195,3 +195,157 @@ proc trunk_repair {rounds label drc_file {route flow_route_nets_first}} {
   }
   return [llength $missing]
 }
+
+# Shapes of a trunk net that break the rule away from its pins
+# Wire below Metal4, and Metal4 or Metal5 wire narrower than the rule. A net
+# that breaks only the spacing gives all its wire.
+proc trunk_fault_shapes {net} {
+  global trunk_access_reach_um
+  set tech [ord::get_db_tech]
+  set reach [expr {round($trunk_access_reach_um * [$tech getDbUnitsPerMicron])}]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set all {}
+  set faults {}
+  foreach shape [trunk_wire_shapes $net] {
+    lassign $shape via layers box
+    lappend all $box
+    set near 0
+    foreach pin $pins {
+      if {[trunk_box_distance $box $pin] <= $reach} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      continue
+    }
+    set layer [lindex $layers 0]
+    if {[lindex $layers end] ni {Metal4 Metal5} || $layer ni {Metal4 Metal5}} {
+      lappend faults $box
+    } elseif {!$via} {
+      lassign $box x1 y1 x2 y2
+      if {min($x2 - $x1, $y2 - $y1) < 2 * [[$tech findLayer $layer] getWidth]} {
+        lappend faults $box
+      }
+    }
+  }
+  return [expr {[llength $faults] ? $faults : $all}]
+}
+
+# Route the trunk nets that still miss the rule in cleared room
+# The router keeps a trunk net's track up to a grid via stack and changes it
+# there at the default width, or leaves the trunk layers where they are full.
+# Each round holds every other trunk net, widens the via stack landings on
+# Metal4 and Metal5 next to the faults by one spacing, takes up the other
+# nets within a clearance of the faults, routes the failing nets first and
+# then the rest, and releases everything for a last route. The clearance
+# starts at 3 um and grows by 3 um after a round that gains nothing.
+proc trunk_clear_repair {rounds label drc_file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set missing [trunk_nets_missing_rule]
+  set last [llength $missing]
+  set clearance 3
+  for {set round 1} {$round <= $rounds && $last > 0} {incr round} {
+    set faults {}
+    set failing [dict create]
+    foreach net $missing {
+      lappend faults {*}[trunk_fault_shapes $net]
+      dict set failing [$net getId] 1
+    }
+
+    # Widen the landings beside the faults
+    set obstructions {}
+    foreach supply {VDD VSS} {
+      foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ni {Metal4 Metal5}
+              || [$box getDX] > 20 * $dbu || [$box getDY] > 20 * $dbu} {
+            continue
+          }
+          set landing [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          foreach fault $faults {
+            if {[trunk_box_distance $landing $fault] <= 2 * $dbu} {
+              set margin [[$box getTechLayer] getSpacing]
+              lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+                [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+              break
+            }
+          }
+        }
+      }
+    }
+
+    # Hold the other trunk nets and find the nets near the faults
+    # After a round without gain, the trunk nets near the faults are routed
+    # again too, after the failing ones, since their wire can stand in the
+    # way into a pin.
+    set held {}
+    set cleared {}
+    set first [lmap net $missing {$net getName}]
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [dict exists $failing [$net getId]]} {
+        continue
+      }
+      set trunk [expr {[$net getNonDefaultRule] ne "NULL"}]
+      set hit 0
+      if {!$trunk || $clearance > 3} {
+        foreach shape [trunk_wire_shapes $net] {
+          set box [lindex $shape 2]
+          foreach fault $faults {
+            if {[trunk_box_distance $box $fault] <= $clearance * $dbu} {
+              set hit 1
+              break
+            }
+          }
+          if {$hit} {
+            break
+          }
+        }
+      }
+      if {$hit} {
+        lappend cleared $net
+        if {$trunk} {
+          lappend first [$net getName]
+        }
+      } elseif {$trunk} {
+        $net setSpecial
+        lappend held $net
+      }
+    }
+    puts "$label, round $round: [llength $missing] trunk nets, [llength $obstructions] landings widened,\
+      [llength $cleared] nets within $clearance um taken up ([expr {[llength $first] - [llength $missing]}] of them\
+      trunk nets), [llength $held] trunk nets held"
+
+    # Route the failing nets first, then the rest, and release
+    global_route -start_incremental
+    foreach net [concat $missing $cleared] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    flow_route_nets_first_spread $first $drc_file
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    foreach net $held {
+      $net clearSpecial
+    }
+    detailed_route -output_drc $drc_file -verbose 1
+    set missing [trunk_nets_missing_rule]
+    puts "$label, round $round: [llength $missing] trunk nets miss the double rule"
+    if {[llength $missing] >= $last} {
+      incr clearance 3
+    }
+    set last [llength $missing]
+  }
+  return [llength $missing]
+}
