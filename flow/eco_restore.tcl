@@ -13,6 +13,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set rules $platform_dir/IHP_rcx_patterns.rules
 source flow/trunk_repair.tcl
 source tools/route_steps.tcl
+source tools/eco_steps.tcl
 
 proc report_slack {label} {
   puts [format "ECO, %s: worst setup slack %.3f ns, TNS %.1f ns, worst hold slack %.3f ns" \
@@ -187,7 +188,91 @@ if {[llength $restored]} {
     lappend held_nets $net
   }
   puts "ECO: [llength $held_nets] trunk nets held and [llength $held_cells] of their cells locked through the repair round"
-  flow_repair_routed $rules 0.35 0.15 3 0 15
+  flow_repair_routed_exact $rules 0.35 0.15 3 0 15
+
+  # Buffer the nets that are still over the slew target
+  # The rounds can trade one pin's slew for setup elsewhere: on the first
+  # build of the 1.25:1 die a lane's carrier net read 0.79 ns after them on
+  # the full extraction, and 0.878 ns in sign-off. Only those nets are
+  # repaired here, with every other cell locked and every other net kept as
+  # it is routed, the trunk still held.
+  extract_parasitics -ext_model_file $rules
+  write_spef $layout_dir/7_eco_slew.spef
+  read_spef $layout_dir/7_eco_slew.spef
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -format end
+  set slew_report [sta::redirect_string_end]
+  set slow_nets [dict create]
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getNonDefaultRule] eq "NULL"} {
+      dict set slow_nets [$net getName] $net
+    }
+  }
+  puts "ECO: [dict size $slow_nets] nets over the 0.68 ns slew target on the full extraction"
+  if {[dict size $slow_nets]} {
+    set kept_nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && ![dict exists $slow_nets [$net getName]]} {
+        lappend kept_nets [sta::db_to_sta_net $net]
+      }
+    }
+    set_dont_touch $kept_nets
+    set masters_before [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    repair_design -slew_margin 0 -cap_margin 15
+    unset_dont_touch $kept_nets
+    set changed_insts {}
+    set changed_names [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        lappend changed_insts $inst
+        dict set changed_names $name 1
+      }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    source flow/supplies.tcl
+    set changed_nets [dict create]
+    foreach inst $changed_insts {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed_nets [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $changed_nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $layout_dir/7_eco_drc.rpt -verbose 1
+    puts "ECO: [llength $changed_insts] cells new or resized on those nets, [dict size $changed_nets] nets routed again"
+  }
+
   foreach net $held_nets {
     $net clearSpecial
   }
