@@ -77,9 +77,10 @@ foreach net $tap_nets {
   set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
 }
 # Build the taps' trees from buffers alone
-# The scripts that walk the trees follow buffers and clock gates, and on the
-# first build of the 1.25:1 die the builder put an inverter pair at the top of
-# the lower east tap's tree, which hid its registers from the tap balance.
+# The scripts that walk the trees follow buffers and clock gates, and on
+# route-21a, the first build of the 1.25:1 die, the builder put an inverter
+# pair at the top of the lower east tap's tree, which hid its registers from
+# the tap balance.
 flow_clock_trees 8 $cluster_span 0.20 0.20 [lmap net $tap_nets {trunk_sta_net $net}]
 unset_dont_use $clock_inverters
 
@@ -146,8 +147,8 @@ load_mode_constraints
 
 # Drive the long nets of the trees with the strongest buffer
 # The tree builder sizes by straight wire, but a net whose loads lie on both
-# sides of the middle SRAM strips is routed round them: on the first build of
-# the 1.25:1 die an adc_clk net that spans 1.66 mm ran 2.08 mm and read
+# sides of the middle SRAM strips is routed round them: on route-21d an
+# adc_clk net that spans 1.66 mm ran 2.08 mm and read
 # 0.409 ns at its far loads at the slow corner from a buf_8, and 0.341 ns
 # from a buf_16.
 set strongest [[ord::get_db] findMaster sg13g2_buf_16]
@@ -353,8 +354,8 @@ dict for {gate srams} $branch_srams {
 }
 
 # Take out the clock buffers that the moves above left without a load
-# On the first build of the 1.25:1 die a capture gate moved up from a leaf
-# buffer that drove nothing else, which then stood with a trunk net of its own.
+# On route-21a a capture gate moved up from a leaf buffer that drove nothing
+# else, which then stood with a trunk net of its own.
 set emptied 1
 while {$emptied} {
   set emptied 0
@@ -461,14 +462,14 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Keep the trunk's cells clear of the grid's via stacks and of each other
-# A trunk net keeps twice the spacing up to its pins. On the first build of
-# the 1.25:1 die four trunk nets kept a stretch at the default width through
-# every repair round: three at a cell beside or under a TopMetal1 strap,
-# whose via stacks reach down to Metal1 at each rail of its net, and one
-# among eight clock buffers that legalization had packed into 10 um. Each
-# cell on a trunk net is moved at least 2 um off the strap columns, since a
-# pin 0.5 um off still had its way up to Metal4 pushed 1.5 um aside, and gets
-# a site free on either side.
+# A trunk net keeps twice the spacing up to its pins. On route-21a four
+# trunk nets kept a stretch at the default width through every repair
+# round: three at a cell beside or under a TopMetal1 strap, whose via stacks
+# reach down to Metal1 at each rail of its net, and one among eight clock
+# buffers that legalization had packed into 10 um. Each cell on a trunk net
+# is moved at least 2 um off the strap columns, since on route-21e a pin
+# 0.5 um off still had its way up to Metal4 pushed 1.5 um aside, and gets a
+# site free on either side.
 set strap_columns {}
 foreach supply {VDD VSS} {
   foreach swire [[$block findNet $supply] getSWires] {
