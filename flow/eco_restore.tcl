@@ -4,7 +4,7 @@
 # the ECO stage's routes left off the double rule their wire from the routing
 # stage back (the routing stage meets the rule on every trunk net). This
 # session holds that wire, routes the nets that it meets around it, and
-# repairs what those routes cost.
+# repairs what the stage's routes cost.
 
 set ::clock_tree_built 1
 set design_source build/layout/7_eco_restored.def
@@ -151,142 +151,144 @@ if {[llength $restored]} {
   detailed_route -output_drc $layout_dir/7_eco_drc.rpt -verbose 1
   set missing [trunk_nets_missing_rule]
   puts "ECO: [llength $missing] trunk nets miss the double rule after the restore: [lmap net $missing {$net getName}]"
-
-  # Repair what the new routes cost
-  # The neighbours were routed without timing, and on route-19f's layout
-  # 19 pins then read over the 0.8 ns slew limit. One repair round at the
-  # slew target of the last rounds mended them.
-  set_dont_touch [get_cells *_chain_drive*]
-  remove_fillers
-  extract_parasitics -ext_model_file $rules
-  write_spef $layout_dir/7_eco_slew.spef
-  read_spef $layout_dir/7_eco_slew.spef
-  load_mode_constraints
-  set_mode func
-  set_max_transition 0.68 [current_design]
-  report_slack "after the restore"
-
-  # Hold the whole trunk through the repair round
-  # Its routes otherwise push the restored wire aside again: on route-19f's
-  # layout the round left 2 of the 4 restored nets off the rule. The cells
-  # on trunk nets are locked, so that legalization leaves the held wire
-  # joined to its pins.
-  set held_cells {}
-  set held_nets {}
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held_cells $inst
-      }
-    }
-    $net setSpecial
-    lappend held_nets $net
-  }
-  puts "ECO: [llength $held_nets] trunk nets held and [llength $held_cells] of their cells locked through the repair round"
-  flow_repair_routed_exact $rules 0.35 0.15 3 0 15
-
-  # Buffer the nets that are still over the slew target
-  # The rounds can trade one pin's slew for setup elsewhere: on the first
-  # build of the 1.25:1 die a lane's carrier net read 0.79 ns after them on
-  # the full extraction, and 0.878 ns in sign-off. Only those nets are
-  # repaired here, with every other cell locked and every other net kept as
-  # it is routed, the trunk still held.
-  extract_parasitics -ext_model_file $rules
-  write_spef $layout_dir/7_eco_slew.spef
-  read_spef $layout_dir/7_eco_slew.spef
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -format end
-  set slew_report [sta::redirect_string_end]
-  set slow_nets [dict create]
-  foreach line [split $slew_report "\n"] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-      continue
-    }
-    set pin [get_pins -quiet $pin_name]
-    if {[llength $pin] != 1} {
-      continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getNonDefaultRule] eq "NULL"} {
-      dict set slow_nets [$net getName] $net
-    }
-  }
-  puts "ECO: [dict size $slow_nets] nets over the 0.68 ns slew target on the full extraction"
-  if {[dict size $slow_nets]} {
-    set kept_nets {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && ![dict exists $slow_nets [$net getName]]} {
-        lappend kept_nets [sta::db_to_sta_net $net]
-      }
-    }
-    set_dont_touch $kept_nets
-    set masters_before [dict create]
-    foreach inst [$block getInsts] {
-      dict set masters_before [$inst getName] [[$inst getMaster] getName]
-    }
-    global_route -start_incremental
-    repair_design -slew_margin 0 -cap_margin 15
-    unset_dont_touch $kept_nets
-    set changed_insts {}
-    set changed_names [dict create]
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-        lappend changed_insts $inst
-        dict set changed_names $name 1
-      }
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    source flow/supplies.tcl
-    set changed_nets [dict create]
-    foreach inst $changed_insts {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set changed_nets [$net getName] $net
-        }
-      }
-    }
-    dict for {name net} $changed_nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $layout_dir/7_eco_drc.rpt -verbose 1
-    puts "ECO: [llength $changed_insts] cells new or resized on those nets, [dict size $changed_nets] nets routed again"
-  }
-
-  foreach net $held_nets {
-    $net clearSpecial
-  }
-  foreach inst $held_cells {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  set missing [trunk_nets_missing_rule]
-  puts "ECO: [llength $missing] trunk nets miss the double rule: [lmap net $missing {$net getName}]"
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  check_placement
-  source flow/supplies.tcl
 }
+
+# Repair what the routes of the stage cost
+# It runs whether or not a net was restored. The restored nets' neighbours
+# are routed without timing (on route-19f's layout 19 pins then read over
+# the 0.8 ns slew limit), and the trunk session ends on rounds that price
+# most nets quickly (on route-21g they left 56 pins at or over the 0.68 ns
+# target).
+set_dont_touch [get_cells *_chain_drive*]
+remove_fillers
+extract_parasitics -ext_model_file $rules
+write_spef $layout_dir/7_eco_slew.spef
+read_spef $layout_dir/7_eco_slew.spef
+load_mode_constraints
+set_mode func
+set_max_transition 0.68 [current_design]
+report_slack "before the last repair"
+
+# Hold the whole trunk through the repair round
+# Its routes otherwise push the restored wire aside again: on route-19f's
+# layout the round left 2 of the 4 restored nets off the rule. The cells
+# on trunk nets are locked, so that legalization leaves the held wire
+# joined to its pins.
+set held_cells {}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held_cells $inst
+    }
+  }
+  $net setSpecial
+  lappend held_nets $net
+}
+puts "ECO: [llength $held_nets] trunk nets held and [llength $held_cells] of their cells locked through the repair round"
+flow_repair_routed_exact $rules 0.35 0.15 3 0 15
+
+# Buffer the nets that are still over the slew target
+# The rounds can trade one pin's slew for setup elsewhere: on route-21d a
+# lane's carrier net read 0.79 ns after them on the full extraction, and
+# 0.878 ns in sign-off. Only those nets are
+# repaired here, with every other cell locked and every other net kept as
+# it is routed, the trunk still held.
+extract_parasitics -ext_model_file $rules
+write_spef $layout_dir/7_eco_slew.spef
+read_spef $layout_dir/7_eco_slew.spef
+sta::redirect_string_begin
+report_check_types -max_slew -violators -format end
+set slew_report [sta::redirect_string_end]
+set slow_nets [dict create]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getNonDefaultRule] eq "NULL"} {
+    dict set slow_nets [$net getName] $net
+  }
+}
+puts "ECO: [dict size $slow_nets] nets over the 0.68 ns slew target on the full extraction"
+if {[dict size $slow_nets]} {
+  set kept_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $slow_nets [$net getName]]} {
+      lappend kept_nets [sta::db_to_sta_net $net]
+    }
+  }
+  set_dont_touch $kept_nets
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 0 -cap_margin 15
+  unset_dont_touch $kept_nets
+  set changed_insts {}
+  set changed_names [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend changed_insts $inst
+      dict set changed_names $name 1
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  source flow/supplies.tcl
+  set changed_nets [dict create]
+  foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $layout_dir/7_eco_drc.rpt -verbose 1
+  puts "ECO: [llength $changed_insts] cells new or resized on those nets, [dict size $changed_nets] nets routed again"
+}
+
+foreach net $held_nets {
+  $net clearSpecial
+}
+foreach inst $held_cells {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set missing [trunk_nets_missing_rule]
+puts "ECO: [llength $missing] trunk nets miss the double rule: [lmap net $missing {$net getName}]"
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+source flow/supplies.tcl
 
 # Check slew and load on the full extraction
 # The constraints are read again, which puts back the limits of the
