@@ -4,10 +4,10 @@
 # place-and-route tool needs only this file rewritten.
 
 # Repair timing and design limits on the routed layout, pricing every net
-# The rounds of flow_repair_routed extract most nets quickly. On the first
-# build of the 1.25:1 die that read a lane's carrier net at the 0.68 ns slew
-# target, where the full extraction read 0.791 ns and sign-off 0.878 ns, so
-# the last repair of the ECO stage extracts every net in full.
+# The rounds of flow_repair_routed extract most nets quickly. On route-21d
+# that read a lane's carrier net at the 0.68 ns slew target, where the full
+# extraction read 0.791 ns and sign-off 0.878 ns, so the last repair of the
+# ECO stage extracts every net in full.
 proc flow_repair_routed_exact {rules setup_margin hold_margin rounds slew_margin cap_margin} {
   repair_routed_timing \
     -rounds $rounds \
