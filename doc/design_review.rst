@@ -91,8 +91,9 @@ them.
        tree and repairs.
      - medium
      - Trial outline about 3.05 mm x 2.44 mm. The outline is set at RTL
-       freeze from the synthesized area.
-     - placement run record, with the floorplan check of utilization
+       freeze from the scan netlist's area, with the die at 1.25:1.
+     - placement run record, with the floorplan check of utilization and
+       of the die's ratio
    * - R9
      - The west region would hold about 46,000 cells (1.23 mm2) in at most
        1.06 mm2 (116%). A group's lanes placed opposite the middle SRAM

@@ -143,7 +143,12 @@ the block use Metal1 to Metal5, and TopMetal1 carries its straps.
 The block's rows hold standard-cell fillers without decap cells, and its
 layout has no metal or Activ fill. Fill the block with the chip's fill, and
 check the density rules at the chip, since the block's sign-off ran its DRC
-without the kit's density and extra rules.
+without the kit's density and extra rules. The kit's density deck, run on
+the block's GDS of route-21g without fill, breaks only minimum-density
+rules, which fill mends: the global minimum on Metal1 to Metal5 (35%) and on
+TopMetal1 and TopMetal2 (25%), and the 25% minimum in 800 um windows on
+Metal2 to Metal5 (26 to 31 windows a layer). No maximum-density rule and
+no Activ or GatPoly rule is broken. The extra rules were not run.
 
 
 Scan
