@@ -582,8 +582,99 @@ before the tree, and DRC is not counted before detailed routing.
      - 0
      - SIGNOFF PASS: 29 passed; every own check passes
 
-Slack of route-2 to route-20c is the flow's own extraction at the slow corner; slack of
-signoff-1 to signoff-13 is the sign-off command's, and its hold figure is the worst over
+   * - route-21a
+     - 2
+     - detailed routing
+     - +0.252
+     - 0.0
+     - +0.051
+     - 12,197
+     - 0
+     - outline of a 1.25:1 die at 62% of the scan netlist (7,023,720 um2); 5 trunk nets off the rule
+   * - route-21b
+     - 2
+     - detailed routing
+     - +0.276
+     - 0.0
+     - +0.069
+     - n/a
+     - 0
+     - trunk cells clear of the straps; 3 trunk nets off the rule
+   * - route-21c
+     - 2
+     - detailed routing
+     - +0.236
+     - 0.0
+     - +0.049
+     - n/a
+     - 0
+     - landings widened over the whole die; 14 trunk nets off the rule; not kept
+   * - route-21d
+     - 2
+     - ECO and GDS
+     - +0.240
+     - 0.0
+     - +0.151
+     - n/a
+     - 0
+     - trunk repair in cleared room; 0 trunk nets off the rule; own clock slew 0.409 ns; sign-off subset FAIL on data slew (0.878 ns)
+   * - route-21e
+     - 2
+     - detailed routing
+     - +0.288
+     - 0.0
+     - +0.023
+     - n/a
+     - 0
+     - long tree nets on buf_16; 1 trunk net off the rule
+   * - route-21f
+     - 2
+     - detailed routing
+     - +0.220
+     - 0.0
+     - +0.031
+     - n/a
+     - 0
+     - trunk cells 2 um clear; cleared room grows; 1 trunk net off the rule
+   * - route-21g
+     - 2
+     - ECO and GDS
+     - +0.218
+     - 0.0
+     - +0.157
+     - 8,830
+     - 0
+     - trunk nets near a fault routed again too; 0 off; every own check passes
+   * - signoff-14
+     - 2
+     - whole sign-off of route-21g
+     - +0.110
+     - 0.0
+     - +0.167
+     - n/a
+     - n/a
+     - stopped by the memory limit after 24 checks passed (electrical and slack among them); no figure recorded
+   * - route-21h
+     - 2
+     - ECO and GDS
+     - +0.218
+     - 0.0
+     - +0.157
+     - 8,830
+     - 0
+     - as 21g, the ECO's last repair always run; every own check passes
+   * - signoff-15
+     - 2
+     - whole sign-off of route-21h
+     - +0.110
+     - 0.0
+     - +0.167
+     - n/a
+     - 0
+     - SIGNOFF PASS: 29 passed; every own check passes
+
+Slack of route-2 to route-21h is the flow's own extraction at the slow corner; slack of
+signoff-1 to signoff-15 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
 layer adjustments; detailed routing ended with no marker.
@@ -615,3 +706,5 @@ Records:
 * `The routing stage's trunk wire restored <route-20.rst>`_ (route-20a to route-20c)
 * `Twelfth whole sign-off run <signoff-12.rst>`_ (signoff-12, on route-20a)
 * `Thirteenth whole sign-off run <signoff-13.rst>`_ (signoff-13, on route-20b)
+* `The outline as a 1.25:1 die at 62% <route-21.rst>`_ (route-21a to route-21h, signoff-14, and the sign-off checks on route-21d)
+* `Fifteenth whole sign-off run <signoff-15.rst>`_ (signoff-15, on route-21h)
