@@ -156,7 +156,7 @@ Scan
 
 The block has full scan on eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``, of equal length within 1%: chains 0 to 6 hold 2609
-flip-flops and chain 7 holds 2610 (route-20 record). In scan shift, hold
+flip-flops and chain 7 holds 2610 (route-21 record). In scan shift, hold
 ``scan_en`` and ``test_mode`` at 1, and hold ``rst_n``, ``adc_rst_n`` and
 ``presetn`` at 1. ``scan_en`` opens every clock gate, and ``test_mode``
 holds the synchronized resets inactive. The reset synchronizers themselves

@@ -564,6 +564,6 @@ and presetn at 1, because the reset synchronizers are in the chains and
 their flip-flops are cleared directly from those pins. All three clocks
 then run at 25 MHz from one source. The eight chains run from scan_in[i] to
 scan_out[i]. Their lengths are equal within 1%: chains 0 to 6 hold 2609
-flip-flops and chain 7 holds 2610 (route-20 record). In the RTL scan_in is
+flip-flops and chain 7 holds 2610 (route-21 record). In the RTL scan_in is
 unconnected and scan_out is 0, because the chains are stitched during
 placement.
