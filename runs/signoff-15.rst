@@ -89,9 +89,11 @@ build route-21g's and route-21h's routing stage, passed ``.ci/run`` with an
 empty home folder in 15.7 minutes, and its routed layout equals route-21g's
 byte for byte. route-21h itself was built by ``make eco gds views`` from
 the placed layout with the committed scripts, and its clock tree and routed
-layouts equal route-21g's byte for byte. A whole ``make signoff`` from a
-clean clone was not run on this commit; it was last run on the commit that
-signoff-13 records.
+layouts equal route-21g's byte for byte. A clean clone of commit
+``347d6dc``, which records this run, passed ``.ci/run`` in 14.4 minutes,
+and its routed layout equals route-21h's byte for byte. A whole
+``make signoff`` from a clean clone was not run on these commits; it was
+last run on the commit that signoff-13 records.
 
 What the run does not cover
 ---------------------------

@@ -70,7 +70,7 @@ supplies, no router DRC marker and slack that signoff/pending does not
 list, and proved equal to the RTL; the placed
 layout is held to the floorplan and scan targets and to the sign-off
 command's early checks. `.ci/run` installs what it needs and calls it; on a
-clean clone of commit `e7b2f52` it passed in 16 minutes. The ECO stage, the
+clean clone of commit `347d6dc` it passed in 15 minutes. The ECO stage, the
 GDS and the whole sign-off run are left to `make signoff`. On route-21h the
 layout took about 30 minutes from the placed design, the own checks five
 and the sign-off command 28; a whole `make signoff` from a clean clone was
