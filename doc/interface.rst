@@ -150,7 +150,8 @@ ADC input
 The ADC side samples adc_valid, adc_tag and adc_data at each adc_clk edge.
 A word with adc_valid = 0 is ignored. Eight words with tags 0 to 7 make one
 set, which is one sample of all 64 channels, and the ADC sends one set per
-200 ns. Words need not be back to back.
+200 ns. Words need not be back to back. A transmit waits for its sets
+without a time limit, and only adc_rst_n or rst_n ends it early.
 
 Words are accepted only during a transmit. The ADC side starts with the
 first tag-0 word after it sees the transmit start, and that word's set is
@@ -166,8 +167,10 @@ A rising edge of tx_marker is accepted when CTRL.ENABLE = 1 and
 STATUS.READY = 1. READY is 1 when no transmit is active and the precompute
 of the delay constants is idle. The precompute reruns after reset and after
 each write to PITCH, FOCUS or a LINE_ELEV register, but only while no
-transmit is active, and it takes at most 128 clk cycles. A marker that is
-not accepted sets STATUS.MARKER_IGNORED.
+transmit is active, and it takes at most 128 clk cycles. A write while it
+runs makes it run once more afterwards, so READY can stay 0 for up to 256
+clk cycles after that write. A marker that is not accepted sets
+STATUS.MARKER_IGNORED.
 
 At the accepted marker the shadowed registers are copied, and the transmit
 uses the copies until it ends (see *Registers*). tx_marker must be low for
@@ -230,8 +233,7 @@ after the end need to leave the FIFO, before the next transmit starts. The
 block does not check this. The next marker must therefore not be sampled
 before the tag-0 word of set LAG + N + 3 of the running transmit, which is
 four sets after its last one. After a transmit that ended with an error,
-allow at least 400 ns between the last terminator word at the port and the
-next marker.
+allow at least 400 ns between TX_ACTIVE falling and the next marker.
 
 Send no marker while adc_rst_n is low or within 200 ns after it rises. The
 ADC side may then be too late to take set 0 by the rule above, and the
@@ -304,28 +306,38 @@ matching STATUS bit is set:
      - adc_rst_n goes low during a transmit (the FIFO is flushed)
    * - FIFO overflow
      - FIFO_OVERFLOW
-     - the ADC side drops a word of the transmit because the FIFO is full
+     - the ADC side drops a word of the transmit because the FIFO is full.
+       The dropped word counts in the tag order, so the overflow alone sets
+       no TAG_ERROR.
    * - Tag out of order
      - TAG_ERROR
      - an accepted word has another tag than the next in 0..7
 
 No further frame starts after the error. A frame that has started completes,
-and its words leave. The terminator words then follow, one per line in line
-order, even if no data word of the transmit has left. A terminator word has
+and its words leave. After an ADC flush or a tag error, every sample whose
+set's tag-7 word was sampled before the event leaves, except that the
+samples of the last two such sets may or may not, and no later sample
+leaves. After a FIFO overflow, which needs an ADC faster than the
+specification, which samples leave is free. The terminator words then
+follow, one per line in line order, even if no data word of the transmit has
+left. A terminator word has
 first = last = 1, I = Q = 0 and the line index. Words left in the FIFO are
 discarded, and the block waits for the next marker.
 
-A flush outside a transmit empties the FIFO and sets no bit. Overflow and
-tag errors cannot occur outside a transmit, because no word is accepted
-then.
+A flush outside a transmit empties the FIFO and sets no bit. The ADC side
+takes words until it sees the end. Words after set LAG + N - 1 must keep the
+tag order: a wrong tag among them before the end ends the transmit with
+TAG_ERROR and can stop its last frame. Words taken after the end are
+discarded and set no status bit.
 
 
 APB access
 ==========
 
 The port is an APB3 slave with wait states. An access completes in the
-cycle in which pready is 1, within 240 ns of its setup phase at the nominal
-clock periods. pslverr is valid only with pready, and prdata is valid only
+cycle in which pready is 1, within 240 ns at the nominal clock periods, from
+the pclk edge that starts the setup phase to the edge at which pready is
+sampled 1. pslverr is valid only with pready, and prdata is valid only
 with pready in a read. The access crosses into the core and back, so its
 wait states vary with the clock phases. The access is taken when psel is
 seen in the setup phase, so penable is not read, and pready stays 0 until
@@ -334,8 +346,9 @@ so pwdata[31:16] is not read either.
 
 An access to an unmapped address completes with pslverr = 1. A read then
 returns 0 and a write has no effect. The registers of lines at or above
-NUM_LINES read 0 and ignore writes without an error. Writes to the read-only
-ID register and to the read-only STATUS bits are ignored without an error.
+NUM_LINES read 0 and ignore writes without an error, and such a write does
+not rerun the precompute. Writes to the read-only ID register and to the
+read-only STATUS bits are ignored without an error.
 
 While the APB side sees the core in reset, an access completes without wait
 states with pslverr = 1 and prdata = 0. While presetn holds the APB side in
@@ -386,13 +399,13 @@ copy.
      - RW
      - 0
      - yes
-     - [6:0], a write above 84 stores 84
+     - [6:0], a value above 84 in bits 6:0 stores 84
    * - 0x014
      - DEPTH
      - RW
      - 2
      - yes
-     - [11:0] N, a write below 2 stores 2
+     - [11:0] N, a value below 2 in bits 11:0 stores 2
    * - 0x018
      - PITCH
      - RW
@@ -446,14 +459,16 @@ Addresses not in the table are unmapped. The formulas that use the
 configuration are in *Sestri-BF specification*, section *Delay
 computation*.
 
-TX_ACTIVE is 1 from the accepted marker until the transmit ends, and after
-an error until its terminator words have been handed to the output FIFO. The
-precompute keeps READY low while it is pending or running. A marker is
+TX_ACTIVE is 1 from the accepted marker until 20 clk cycles after the last
+frame that runs has issued slot 23 (after an error that finds no frame
+running, 20 cycles after the error), so every word of the transmit,
+terminator words included, has been handed to the output FIFO when it falls.
+The precompute keeps READY low while it is pending or running. A marker is
 never accepted with a PITCH, FOCUS or LINE_ELEV value that the precompute
 has not yet used.
 
 WINDOW_MISS counts each row of each line that falls outside the read window
-in a frame with 0 <= n <= N - 1. Read it after the transmit has ended for
+in a frame with 0 <= n <= N - 1. Read it after TX_ACTIVE has fallen for
 the count of the whole transmit, because during a transmit it can lag the
 frames by a few cycles.
 
@@ -496,11 +511,14 @@ of its own clock after its reset pin rises.
 After a reset ends:
 
 - An APB access that starts within 100 ns after rst_n rises completes
-  either with pslverr = 1 or normally. A later one is performed normally.
+  either with pslverr = 1 or normally. A write that completes with
+  pslverr = 1 has no effect. A later access is performed normally.
 - A marker is ignored while the core is still in reset, without a status
   bit. Right after the release it is ignored with MARKER_IGNORED, because
   READY is 0 and ENABLE is 0.
 - An ADC word in the first cycle after adc_rst_n rises is dropped.
+- A marker held high across the release of rst_n counts as a rising edge at
+  the release.
 - An APB access whose setup phase starts while the bridge is still in reset
   waits with pready low and is performed when the bridge leaves reset.
 
