@@ -76,7 +76,8 @@
       "+test=window",
       "+test=abort",
       "+test=crossing_resets",
-      "+test=marker"
+      "+test=marker",
+      "+test=error_pair"
     ]
   },
   "spec": "doc/specification.rst",

@@ -204,8 +204,10 @@ module bf_ingest (
     end
   end
 
-  // Request one abort per transmit
-  assign overflow_event = overflow_at_core != overflow_seen && !adc_in_reset && running;
+  // Report every error event of the transmit, the first and any later one
+  // The first event stops the ingest; the sequencer sends one set of terminator words and reports each
+  // event, including those after the first, until tx_active falls.
+  assign overflow_event = overflow_at_core != overflow_seen && !adc_in_reset && tx_active;
   assign flush_event = adc_in_reset && tx_active;
   assign tag_event = pop && running && !tag_good;
 
@@ -216,9 +218,9 @@ module bf_ingest (
       abort_overflow <= 1'b0;
       abort_tag      <= 1'b0;
     end else begin
-      abort_flush    <= flush_event && !abort_sent;
-      abort_overflow <= overflow_event && !flush_event && !abort_sent;
-      abort_tag      <= tag_event && !overflow_event && !flush_event && !abort_sent;
+      abort_flush    <= flush_event;
+      abort_overflow <= overflow_event;
+      abort_tag      <= tag_event;
       if (!tx_active) begin
         abort_sent <= 1'b0;
       end else if (flush_event || overflow_event || tag_event) begin

@@ -158,6 +158,7 @@ module bf_sequencer
 
   // Front pipeline
   logic        in_transmit;
+  logic        report_event;
   logic        entry;
   logic        frame_load;
   logic        issuing;
@@ -186,9 +187,13 @@ module bf_sequencer
   assign accept = marker_pulse && ctrl_enable && ready;
   assign abort_any = abort_flush | abort_overflow | abort_tag;
 
-  // An error counts only until the last frame has been issued, since it also
+  // An error ends the transmit only until the last frame has been issued, since it also
   // brings the terminator words; in the drain after that the transmit is whole.
   assign in_transmit = phase inside {START, LOAD, CALC, PRIME, RUN};
+
+  // After an error every later event is reported too, through the drain in which the terminator
+  // words are sent, until tx_active falls.
+  assign report_event = in_transmit || (phase == DRAIN && aborted);
 
   // Report events
   always_ff @(posedge clk or negedge rst_n) begin
@@ -199,9 +204,9 @@ module bf_sequencer
       ev_marker_ignored <= 1'b0;
       window_miss_count <= '0;
     end else begin
-      ev_flush <= abort_flush && in_transmit;
-      ev_fifo_overflow <= abort_overflow && in_transmit;
-      ev_tag_error <= abort_tag && in_transmit;
+      ev_flush <= abort_flush && report_event;
+      ev_fifo_overflow <= abort_overflow && report_event;
+      ev_tag_error <= abort_tag && report_event;
       ev_marker_ignored <= marker_pulse && !accept;
       window_miss_count <= 5'($countones(lane_window_miss));
     end

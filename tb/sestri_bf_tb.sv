@@ -1775,6 +1775,92 @@ module sestri_bf_tb;
       expect_status(0, "marker");
     endtask
 
+    // Tag error followed by adc_rst_n, swept up to the terminators
+    static task automatic test_error_pair();
+      beam_config config_value = small_config(8, 31);
+      tx_record record;
+      int error_set = 13;
+      int error_tag = 6;
+      int set_index;
+      int status;
+      int flushed_first = 0;
+      realtime capture_ns;
+      realtime tag_ns;
+      realtime terminator_ns = 0;
+      real last_ns;
+      real delay;
+      real taken_ns;
+
+      write_config(config_value);
+
+      // Time the terminators of a tag error alone
+      note($sformatf("tag out of order in set %0d, word %0d", error_set, error_tag));
+      start_transmit("tag error alone", 1'b1, record);
+      tag_error_word = (record.first_set + error_set) * 8 + error_tag;
+      do
+        next_set(set_index, capture_ns);
+      while (set_index < record.first_set + error_set);
+      tag_ns = capture_ns + error_tag * 2.0 * adc_half;
+      expect_abort(record, TAG_ERROR, "tag error alone");
+      tag_error_word = -1;
+      foreach (record.got[w])
+        if (terminator_ns == 0 && is_terminator(record.got[w]))
+          terminator_ns = record.got_ns[w];
+      if (terminator_ns == 0) begin
+        fail("tag error alone: no terminator to time the sweep from");
+        return;
+      end
+      last_ns = terminator_ns - tag_ns;
+      note($sformatf("wrong tag sampled at %0.3f ns, first terminator %0.1f ns later", tag_ns, last_ns));
+
+      // The wrong-tag word is written to the FIFO one adc_clk edge after it is sampled, and its pointer
+      // then passes four clk flops where the received reset passes two. A reset within one adc_clk and
+      // three clk periods (49 ns) of the sample can flush the word before its tag is checked.
+      taken_ns = 2.0 * adc_half + 6.0 * clk_half;
+
+      // Sweep adc_rst_n over each clk cycle up to the first terminator
+      note($sformatf("adc_rst_n swept from 4 ns to %0.1f ns after the wrong tag, 8 ns steps", last_ns));
+      for (int step = 0; 4.0 + 8.0 * step <= last_ns; step++) begin
+        string name;
+
+        delay = 4.0 + 8.0 * step;
+        name = $sformatf("adc_rst_n %0.0f ns after a tag error", delay);
+        start_transmit(name, 1'b1, record);
+        tag_error_word = (record.first_set + error_set) * 8 + error_tag;
+        do
+          next_set(set_index, capture_ns);
+        while (set_index < record.first_set + error_set);
+        tag_ns = capture_ns + error_tag * 2.0 * adc_half;
+        wait_until(tag_ns + delay);
+        pulse_adc_reset(RESET_MIN_NS);
+        tag_error_word = -1;
+        if (delay > taken_ns) begin
+          expect_abort(record, TAG_ERROR | ADC_FLUSH, name);
+          continue;
+        end
+
+        // Early reset, the wrong tag may be flushed with the FIFO
+        wait_done(record, 20000.0);
+        if (!record.aborted)
+          fail($sformatf("%s: transmit %0d ended without terminators", name, record.id));
+        repeat (300) @(posedge clk);
+        read_status(status);
+        if ((status & ADC_FLUSH) == 0 || (status & (OUT_OVERFLOW | FIFO_OVERFLOW | MARKER_IGNORED)) != 0)
+          fail($sformatf("%s: STATUS %03h, sticky bits expected 0a or 02", name, status));
+        if ((status & TAG_ERROR) == 0) begin
+          note($sformatf("%s: the wrong tag was flushed before its check", name));
+          flushed_first++;
+        end
+        expect_status(status & 32'h1F, name);
+      end
+      note($sformatf("%0d early resets flushed the wrong tag before its check", flushed_first));
+
+      note("a normal transmit after the sweep");
+      start_transmit("after the sweep", 1'b0, record);
+      wait_done(record, transmit_ns(record));
+      expect_status(0, "error_pair");
+    endtask
+
 
 
     // Run selection
@@ -1848,6 +1934,7 @@ module sestri_bf_tb;
         "abort":           test_abort();
         "crossing_resets": test_crossing_resets();
         "marker":          test_marker();
+        "error_pair":      test_error_pair();
         default:           fail($sformatf("no run named %s", test_name));
       endcase
       finish_run();
