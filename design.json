@@ -76,8 +76,7 @@
       "+test=window",
       "+test=abort",
       "+test=crossing_resets",
-      "+test=marker",
-      "+test=error_pair"
+      "+test=marker"
     ]
   },
   "spec": "doc/specification.rst",

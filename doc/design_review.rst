@@ -75,7 +75,7 @@ them.
        with a sticky status bit and terminator words, and the block waits
        for the next marker. A second event before the terminators sets its
        bit too.
-     - bench runs abort, error_pair and resets_alone
+     - bench runs abort and resets_alone
    * - R7
      - presetn falls 0.1 ns before the clk edge at which the bridge writes
        LAG from 20 to 83. Strobe, address and data clear inside the

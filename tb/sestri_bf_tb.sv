@@ -1931,10 +1931,12 @@ module sestri_bf_tb;
         "deep":            test_deep();
         "phase":           test_phase();
         "window":          test_window();
-        "abort":           test_abort();
+        "abort": begin
+          test_abort();
+          test_error_pair();
+        end
         "crossing_resets": test_crossing_resets();
         "marker":          test_marker();
-        "error_pair":      test_error_pair();
         default:           fail($sformatf("no run named %s", test_name));
       endcase
       finish_run();
