@@ -22,7 +22,23 @@ proc trunk_box_distance {a b} {
   return [expr {hypot($dx, $dy)}]
 }
 
-# Shapes of a net's routed wire: {via layers {x1 y1 x2 y2}}
+# Metal4 and Metal5 boxes of a via placed with its box at x1 y1
+proc trunk_via_landings {via x1 y1} {
+  set bbox [$via getBBox]
+  set dx [expr {$x1 - [$bbox xMin]}]
+  set dy [expr {$y1 - [$bbox yMin]}]
+  set landings {}
+  foreach box [$via getBoxes] {
+    set layer [[$box getTechLayer] getName]
+    if {$layer in {Metal4 Metal5}} {
+      lappend landings $layer [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    }
+  }
+  return $landings
+}
+
+# Shapes of a net's routed wire: {via layers {x1 y1 x2 y2} landings}
 proc trunk_wire_shapes {net} {
   set shapes {}
   set wire [$net getWire]
@@ -36,13 +52,19 @@ proc trunk_wire_shapes {net} {
   while {[$iterator getNextPath $path]} {
     while {[$iterator getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set landings {}
       if {[$shape isVia]} {
         set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
         set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        set landings [trunk_via_landings $via [$shape xMin] [$shape yMin]]
       } else {
         set layers [list [[$shape getTechLayer] getName]]
       }
-      lappend shapes [list [$shape isVia] $layers [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+      lappend shapes [list [$shape isVia] $layers [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] \
+        $landings]
     }
   }
   return $shapes
@@ -63,7 +85,7 @@ proc trunk_nets_missing_rule {} {
     dict set need_spacing $name [expr {2 * [$layer getSpacing]}]
   }
 
-  # Index the Metal4 and Metal5 wire of every net
+  # Index the Metal4 and Metal5 wire and via landings of every net
   set index [dict create]
   set trunks {}
   foreach net [$block getNets] {
@@ -72,7 +94,13 @@ proc trunk_nets_missing_rule {} {
     if {[$net isSpecial]} {
       foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
-          if {![$sbox isVia] && [[$sbox getTechLayer] getName] in $trunk_layers} {
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+              set via [$sbox getBlockVia]
+            }
+            lappend boxes {*}[trunk_via_landings $via [$sbox xMin] [$sbox yMin]]
+          } elseif {[[$sbox getTechLayer] getName] in $trunk_layers} {
             lappend boxes [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
           }
         }
@@ -81,8 +109,10 @@ proc trunk_nets_missing_rule {} {
       lappend trunks $net
     }
     foreach shape [trunk_wire_shapes $net] {
-      lassign $shape via layers box
-      if {!$via && [lindex $layers 0] in $trunk_layers} {
+      lassign $shape via layers box landings
+      if {$via} {
+        lappend boxes {*}$landings
+      } elseif {[lindex $layers 0] in $trunk_layers} {
         lappend boxes [lindex $layers 0] $box
       }
     }
@@ -111,7 +141,7 @@ proc trunk_nets_missing_rule {} {
     set shapes [trunk_wire_shapes $net]
     set miss [expr {![llength $shapes]}]
     foreach shape $shapes {
-      lassign $shape via layers box
+      lassign $shape via layers box landings
       set near 0
       foreach pin $pins {
         if {[trunk_box_distance $box $pin] <= $reach} {
@@ -133,25 +163,30 @@ proc trunk_nets_missing_rule {} {
         break
       }
       if {$via} {
-        continue
+        set measured $landings
+      } else {
+        set layer [lindex $layers 0]
+        lassign $box x1 y1 x2 y2
+        if {min($x2 - $x1, $y2 - $y1) < [dict get $need_width $layer]} {
+          set miss 1
+          break
+        }
+        set measured [list $layer $box]
       }
-      set layer [lindex $layers 0]
-      lassign $box x1 y1 x2 y2
-      if {min($x2 - $x1, $y2 - $y1) < [dict get $need_width $layer]} {
-        set miss 1
-        break
-      }
-      set space [dict get $need_spacing $layer]
-      for {set bx [expr {($x1 - $space) / $bin}]} {$bx <= ($x2 + $space) / $bin && !$miss} {incr bx} {
-        for {set by [expr {($y1 - $space) / $bin}]} {$by <= ($y2 + $space) / $bin && !$miss} {incr by} {
-          if {![dict exists $index "$layer,$bx,$by"]} {
-            continue
-          }
-          foreach item [dict get $index "$layer,$bx,$by"] {
-            lassign $item other other_id
-            if {$other_id != $id && [trunk_box_distance $box $other] < $space} {
-              set miss 1
-              break
+      foreach {layer box} $measured {
+        lassign $box x1 y1 x2 y2
+        set space [dict get $need_spacing $layer]
+        for {set bx [expr {($x1 - $space) / $bin}]} {$bx <= ($x2 + $space) / $bin && !$miss} {incr bx} {
+          for {set by [expr {($y1 - $space) / $bin}]} {$by <= ($y2 + $space) / $bin && !$miss} {incr by} {
+            if {![dict exists $index "$layer,$bx,$by"]} {
+              continue
+            }
+            foreach item [dict get $index "$layer,$bx,$by"] {
+              lassign $item other other_id
+              if {$other_id != $id && [trunk_box_distance $box $other] < $space} {
+                set miss 1
+                break
+              }
             }
           }
         }

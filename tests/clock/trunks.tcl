@@ -7,8 +7,9 @@ set trunk_layers {Metal4 Metal5}
 set bin [expr {10 * $dbu}]
 
 # Take twice the layer minimum as the rule
-# Shapes below Metal4 are pin access only if they lie this close to a pin of
-# their own net, which covers the via stack down to a cell pin.
+# Shapes below Metal4, narrow wire and via landings are pin access only if
+# they lie this close to a pin of their own net, which covers the via stack
+# down to a cell pin.
 set access_reach [expr {round(1.5 * $dbu)}]
 foreach name $trunk_layers {
   set layer [$tech findLayer $name]
@@ -67,7 +68,6 @@ proc box_distance {a b} {
   return [expr {hypot($dx, $dy)}]
 }
 
-# Index the Metal4 and Metal5 wires of every other net
 set index [dict create]
 proc add_to_index {layer box id} {
   global index bin
@@ -78,6 +78,24 @@ proc add_to_index {layer box id} {
     }
   }
 }
+# Give the Metal4 and Metal5 boxes of a via placed with its box at x1 y1
+proc via_landings {via x1 y1} {
+  global trunk_layers
+  set bbox [$via getBBox]
+  set dx [expr {$x1 - [$bbox xMin]}]
+  set dy [expr {$y1 - [$bbox yMin]}]
+  set landings {}
+  foreach box [$via getBoxes] {
+    set layer [[$box getTechLayer] getName]
+    if {$layer in $trunk_layers} {
+      lappend landings [list $layer [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]]
+    }
+  }
+  return $landings
+}
+
+# List a net's routed shapes as {via layers box landings}
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -92,24 +110,41 @@ proc wire_shapes {net} {
   while {[$path_iterator getNextPath $path]} {
     while {[$path_iterator getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set landings {}
       if {[$shape isVia]} {
         set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
         set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        set landings [via_landings $via [$shape xMin] [$shape yMin]]
       } else {
         set layers [list [[$shape getTechLayer] getName]]
       }
-      lappend shapes [list [$shape isVia] $layers [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+      lappend shapes [list [$shape isVia] $layers [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] \
+        $landings]
     }
   }
   return $shapes
 }
+
+# Index the Metal4 and Metal5 wires and via landings of every net
 set indexed 0
+set indexed_landings 0
 foreach net [$block getNets] {
   set id [$net getId]
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
         if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          foreach landing [via_landings $via [$sbox xMin] [$sbox yMin]] {
+            add_to_index {*}$landing $id
+            incr indexed_landings
+          }
           continue
         }
         set layer [[$sbox getTechLayer] getName]
@@ -121,19 +156,55 @@ foreach net [$block getNets] {
     }
   }
   foreach shape [wire_shapes $net] {
-    lassign $shape via layers box
-    if {!$via && [lindex $layers 0] in $trunk_layers} {
+    lassign $shape via layers box landings
+    if {$via} {
+      foreach landing $landings {
+        add_to_index {*}$landing $id
+        incr indexed_landings
+      }
+    } elseif {[lindex $layers 0] in $trunk_layers} {
       add_to_index [lindex $layers 0] $box $id
       incr indexed
     }
   }
 }
-puts "trunk check: $indexed Metal4 and Metal5 shapes indexed"
+puts "trunk check: $indexed Metal4 and Metal5 wires and $indexed_landings via landings indexed"
+
+# Measure the gap from a box to the nearest metal of another net
+proc nearest_gap {layer box id} {
+  global index bin need_spacing
+  lassign $box x1 y1 x2 y2
+  set reach [dict get $need_spacing $layer]
+  set nearest 1e9
+  set nearest_id -1
+  for {set bx [expr {($x1 - $reach) / $bin}]} {$bx <= ($x2 + $reach) / $bin} {incr bx} {
+    for {set by [expr {($y1 - $reach) / $bin}]} {$by <= ($y2 + $reach) / $bin} {incr by} {
+      if {![dict exists $index "$layer,$bx,$by"]} {
+        continue
+      }
+      foreach item [dict get $index "$layer,$bx,$by"] {
+        lassign $item other other_id
+        if {$other_id == $id} {
+          continue
+        }
+        set gap [box_distance $box $other]
+        if {$gap < $nearest} {
+          set nearest $gap
+          set nearest_id $other_id
+        }
+      }
+    }
+  }
+  return [list $nearest $nearest_id]
+}
 
 # Check each trunk net
+# Via landings on Metal4 and Metal5 are held to the spacing like wire, except
+# within the pin-access reach, where they belong to the via stack into the pin.
 set failures 0
 set access_total 0
-puts [format "%-56s %-14s %-8s %-10s %-10s %-10s %s" net layers rule width_um space_um length_um access]
+set landings_total 0
+puts [format "%-56s %-14s %-8s %-10s %-10s %-10s %-8s %s" net layers rule width_um space_um length_um landings access]
 foreach net $trunk_nets {
   set name [$net getName]
   set id [$net getId]
@@ -160,8 +231,9 @@ foreach net $trunk_nets {
   set widths [dict create]
   set spacing [dict create]
   set access 0
+  set landings_measured 0
   foreach shape $shapes {
-    lassign $shape via layers box
+    lassign $shape via layers box landings
     lassign $box x1 y1 x2 y2
     set pin_distance 1e12
     foreach pin_box $pin_boxes {
@@ -183,46 +255,45 @@ foreach net $trunk_nets {
       }
       continue
     }
+    set measured {}
     if {$via} {
-      continue
-    }
-    set layer [lindex $layers 0]
-    set width [expr {min($x2 - $x1, $y2 - $y1)}]
-    dict incr layers_used $layer [expr {max($x2 - $x1, $y2 - $y1)}]
-    if {$width < [dict get $need_width $layer]} {
       if {$near_pin} {
         incr access
         continue
       }
-      lappend problems [format "%s wire %.3f um wide at (%.1f, %.1f)" $layer [expr {double($width) / $dbu}] \
-        [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
-    }
-    dict set widths $layer [expr {[dict exists $widths $layer] ? min([dict get $widths $layer], $width) : $width}]
-
-    # Measure the gap to the nearest wire of another net
-    set reach [dict get $need_spacing $layer]
-    set nearest [expr {[dict exists $spacing $layer] ? [dict get $spacing $layer] : 1e9}]
-    set search [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
-    lassign $search sx1 sy1 sx2 sy2
-    for {set bx [expr {$sx1 / $bin}]} {$bx <= $sx2 / $bin} {incr bx} {
-      for {set by [expr {$sy1 / $bin}]} {$by <= $sy2 / $bin} {incr by} {
-        if {![dict exists $index "$layer,$bx,$by"]} {
+      foreach landing $landings {
+        lassign $landing layer landing_box
+        lappend measured $layer $landing_box "via landing"
+        incr landings_measured
+      }
+    } else {
+      set layer [lindex $layers 0]
+      set width [expr {min($x2 - $x1, $y2 - $y1)}]
+      dict incr layers_used $layer [expr {max($x2 - $x1, $y2 - $y1)}]
+      if {$width < [dict get $need_width $layer]} {
+        if {$near_pin} {
+          incr access
           continue
         }
-        foreach item [dict get $index "$layer,$bx,$by"] {
-          lassign $item other other_id
-          if {$other_id == $id} {
-            continue
-          }
-          set nearest [expr {min($nearest, [box_distance $box $other])}]
-        }
+        lappend problems [format "%s wire %.3f um wide at (%.1f, %.1f)" $layer [expr {double($width) / $dbu}] \
+          [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
       }
+      dict set widths $layer [expr {[dict exists $widths $layer] ? min([dict get $widths $layer], $width) : $width}]
+      lappend measured $layer $box wire
     }
-    dict set spacing $layer $nearest
-  }
-  dict for {layer gap} $spacing {
-    if {$gap < [dict get $need_spacing $layer]} {
-      lappend problems [format "%s gap %.3f um to another net" $layer [expr {double($gap) / $dbu}]]
+
+    # Keep the smallest gap of each layer, and name every shape that misses the spacing
+    foreach {layer measured_box kind} $measured {
+      lassign [nearest_gap $layer $measured_box $id] gap other_id
+      if {![dict exists $spacing $layer] || $gap < [dict get $spacing $layer]} {
+        dict set spacing $layer $gap
+      }
+      if {$gap < [dict get $need_spacing $layer]} {
+        lassign $measured_box mx1 my1
+        lappend problems [format "%s %s gap %.3f um to net %s at (%.2f, %.2f)" $layer $kind \
+          [expr {double($gap) / $dbu}] [[odb::dbNet_getNet $block $other_id] getName] \
+          [expr {double($mx1) / $dbu}] [expr {double($my1) / $dbu}]]
+      }
     }
   }
   foreach layer [dict keys $layers_used] {
@@ -231,11 +302,12 @@ foreach net $trunk_nets {
     }
   }
   incr access_total $access
+  incr landings_total $landings_measured
   set width_text [join [lmap {layer width} $widths {format %.2f [expr {double($width) / $dbu}]}] /]
   set space_text [join [lmap {layer gap} $spacing {expr {$gap >= 1e9 ? "open" : [format %.2f [expr {double($gap) / $dbu}]]}}] /]
   set length_text [join [lmap {layer length} $layers_used {format %.0f [expr {double($length) / $dbu}]}] /]
-  puts [format "%-56s %-14s %-8s %-10s %-10s %-10s %d" $name [join [dict keys $layers_used] /] $rule_name \
-    $width_text $space_text $length_text $access]
+  puts [format "%-56s %-14s %-8s %-10s %-10s %-10s %-8d %d" $name [join [dict keys $layers_used] /] $rule_name \
+    $width_text $space_text $length_text $landings_measured $access]
   foreach problem $problems {
     puts "  FAIL: $problem"
   }
@@ -244,7 +316,8 @@ foreach net $trunk_nets {
   }
 }
 
-puts "trunk check: $access_total pin-access via stack shapes below Metal4, the only shapes allowed there"
+puts "trunk check: $landings_total via landings on Metal4 and Metal5 measured for spacing"
+puts "trunk check: $access_total pin-access via stack shapes, the only shapes below Metal4 or off the rule allowed"
 if {$failures} {
   puts "FAIL: $failures of [llength $trunk_nets] trunk nets miss the double rule on Metal4 and Metal5"
   exit 1
