@@ -122,7 +122,7 @@ $(LAYOUT_DIR)/sestri_bf.gds: $(LAYOUT_DIR)/7_eco.def flow/merge_gds.py
 	@rm -f $@
 	klayout -zz -rd def_file=$< -rd gds_file=$@ -r flow/merge_gds.py
 
-.PHONY: cts route final eco gds views power-sources clock-checks clock-trunks clock-slew clock-latency
+.PHONY: cts route final eco gds views power-sources clock-checks clock-trunks clock-trunks-fault clock-slew clock-latency
 cts: $(LAYOUT_DIR)/4_cts.def
 route: $(LAYOUT_DIR)/5_route.def
 final: $(LAYOUT_DIR)/6_final.def
@@ -135,6 +135,13 @@ clock-checks: clock-trunks clock-slew clock-latency
 
 clock-trunks:
 	$(CLOCK_CHECK) tests/clock/trunks.tcl
+
+# Show that the trunk check fails on a layout with a via landing inside the trunk rule's spacing
+clock-trunks-fault:
+	@mkdir -p build/clock
+	FAULT_LAYOUT=build/clock/trunk_fault.def $(CLOCK_CHECK) tests/clock/trunk_fault.tcl
+	! CLOCK_LAYOUT=build/clock/trunk_fault.def $(CLOCK_CHECK) tests/clock/trunks.tcl > build/clock/trunk_fault.log
+	grep "gap 0.240 um to net trunk_check_fault" build/clock/trunk_fault.log
 
 clock-slew:
 	@failed=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
