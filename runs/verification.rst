@@ -23,6 +23,10 @@ The sign-off command's function checks were run on the RTL with
      - pass, 29 of 30 and 20 of 20 caught, 1 survivor
    * - mutants, class-driven bench inputs marked public, no module kept
      - pass, 1 survivor
+   * - bench, coverage and mutants after the error-event change (commit
+       ``9dc3636``)
+     - pass; lines 99.2%, branches 98.2%; mutants 93.3% (control 100%),
+       2 survivors
 
 Random start state
 ------------------
@@ -80,6 +84,13 @@ Survivors
        a load edge (load wins) or during the precompute between transmits
        (the next load overwrites it). The gather's outputs were identical
        to the design's in all twelve runs. No formal proof was run.
+   * - sequencer, ``START`` read as ``IDLE`` in the phase set of
+       ``wr_allow_new_set``
+     - survives (seen after the error-event change, which moved the line);
+       it changes the value only in START, where the set count has just
+       been cleared by the marker so both forms allow the set, and in IDLE,
+       where no word is offered because tx_active is 0. No formal proof was
+       run.
 
 Also seen: with words still queued in the ingest FIFO when a transmit ends,
 which needs the ADC clock faster than the specification allows, the
