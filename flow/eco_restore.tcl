@@ -145,6 +145,11 @@ if {[llength $restored]} {
   global_route -end_incremental
   flow_route_nets_first_spread $neighbour_trunk $layout_dir/7_eco_drc.rpt
   trunk_repair 2 "ECO trunk repair beside the restored wire" $layout_dir/7_eco_drc.rpt flow_route_nets_first_spread
+
+  # Route the neighbours still off the rule in cleared room
+  # On route-22a the plain rounds left one neighbouring trunk net at the
+  # default width beside the restored wire.
+  trunk_clear_repair 4 "ECO trunk repair in cleared room beside the restored wire" $layout_dir/7_eco_drc.rpt
   foreach net $restored {
     $net clearSpecial
   }

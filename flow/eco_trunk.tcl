@@ -58,7 +58,34 @@ trunk_clear_repair 4 "ECO trunk repair in cleared room" $layout_dir/7_eco_drc.rp
 # The trunk's new wires shift the clock of the registers below it: on
 # route-17b's layout the worst hold fell from +0.151 to +0.084 ns, on scan
 # paths between the delay gather's engines. One more round mends that.
+# The trunk is held through it, with its cells locked, because the round's
+# routes otherwise push repaired trunk nets off the rule again (route-22a:
+# none left after the cleared-room rounds, one after the hold round).
+set held_cells {}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held_cells $inst
+    }
+  }
+  $net setSpecial
+  lappend held_nets $net
+}
 flow_repair_routed $rules 0.35 0.15 1 0 15
+foreach net $held_nets {
+  $net clearSpecial
+}
+foreach inst $held_cells {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 set missing [trunk_nets_missing_rule]
 puts "ECO: [llength $missing] trunk nets miss the double rule: [lmap net $missing {$net getName}]"
 

@@ -40,6 +40,19 @@ if {$step eq "global"} {
   set scan_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
   puts "scan_en drives $scan_loads pins after repair"
 
+  # Repair setup on the placement estimate
+  # The timing-driven placer can leave a weak gate on a long net (route-22a:
+  # a delay engine's root step at -0.245 ns, a nand2_1 into 0.06 pF), which
+  # the clock stage would mend, but the placed design is held to its slack
+  # too. The registers are timed 0.8 ns after the SRAMs, as the stage check
+  # models the planned SRAM clock offset of the specification, section Read
+  # timing.
+  set register_clock_pins [get_pins -of_objects [all_registers -edge_triggered -clock clk] \
+    -filter "direction == input && is_clock"]
+  set_clock_latency 0.8 $register_clock_pins
+  set_clock_latency 0.0 [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "is_clock"]
+  repair_timing -setup -setup_margin 0.1 -few_cells -skip_pin_swap
+
   # Legalize and tidy
   detailed_placement
   improve_placement
