@@ -65,7 +65,7 @@ CTS_INPUTS := $(LAYOUT_DIR)/3_place.def $(LAYOUT_SETUP) flow/cts.tcl flow/clock_
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.def $(LAYOUT_SETUP) flow/route.tcl flow/trunk_repair.tcl tools/route_steps.tcl
 FINISH_INPUTS := $(LAYOUT_DIR)/5_route.def $(LAYOUT_SETUP) flow/finish.tcl
 ECO_INPUTS := $(LAYOUT_DIR)/6_final.def $(LAYOUT_SETUP) flow/eco.tcl flow/eco_trunk.tcl flow/trunk_repair.tcl \
-  flow/restore_trunk.py flow/eco_restore.tcl tools/route_steps.tcl tools/eco_steps.tcl
+  flow/restore_trunk.py flow/eco_restore.tcl flow/eco_nets.tcl tools/route_steps.tcl tools/eco_steps.tcl
 ECO_VIEWS := $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/sestri_bf.v $(LAYOUT_DIR)/sestri_bf.lef \
   $(LAYOUT_DIR)/sestri_bf.sdc $(LAYOUT_DIR)/sestri_bf.spef
 CLOCK_CHECK := $(LAYOUT_PIN) laypnr -exit -no_splash -threads 4
@@ -103,6 +103,7 @@ $(ECO_VIEWS) &: $(LAYOUT_DIR)/7_eco.sum
 	python3 flow/restore_trunk.py $(LAYOUT_DIR)/7_eco_trunk.def $(LAYOUT_DIR)/6_final.def \
 	  $(LAYOUT_DIR)/7_eco_trunk_missing.txt $(LAYOUT_DIR)/7_eco_restored.def $(LAYOUT_DIR)/7_eco_restored.txt
 	$(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/7_eco_restore.log flow/eco_restore.tcl
+	$(LAYOUT_PIN) laypnr -exit -no_splash -log $(LAYOUT_DIR)/7_eco_nets.log flow/eco_nets.tcl
 
 # Timing models, one corner a session
 $(LAYOUT_DIR)/sestri_bf_%.lib: $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/sestri_bf.spef flow/views.tcl
