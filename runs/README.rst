@@ -672,9 +672,63 @@ before the tree, and DRC is not counted before detailed routing.
      - n/a
      - 0
      - SIGNOFF PASS: 29 passed; every own check passes
+   * - route-22a
+     - 2
+     - ECO and GDS
+     - +0.304
+     - 0.0
+     - +0.151
+     - 19,929
+     - 0
+     - RTL with every error event reported, trunk rule at vias; 1 trunk net off the rule after the ECO stage; placed design -0.245 ns
+   * - route-22b
+     - 2
+     - ECO and GDS
+     - +0.304
+     - 0.0
+     - +0.155
+     - 19,929
+     - 0
+     - ECO trunk session's hold round holds the trunk; 0 off
+   * - route-22c
+     - 2
+     - ECO and GDS
+     - +0.172
+     - 0.0
+     - +0.160
+     - 19,499
+     - 0
+     - setup repair at placement (+0.265 ns placed); 0 off; every own check passes
+   * - signoff-16
+     - 2
+     - whole sign-off of route-22c
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped by the memory limit after 21 checks passed (slack among them); parasitics (1 net in two parts) and electrical (2.115 ns slew at one pin) failed; no figure recorded
+   * - route-22d
+     - 2
+     - ECO and GDS
+     - +0.172
+     - 0.0
+     - +0.160
+     - 19,499
+     - 0
+     - route-22c with the fifth ECO session (5 nets routed again); every own check passes
+   * - signoff-17
+     - 2
+     - whole sign-off of route-22d
+     - +0.050
+     - 0.0
+     - +0.168
+     - n/a
+     - n/a
+     - stopped by the memory limit after 23 checks passed (parasitics, electrical and slack among them); ir, routing, drc, lvs, rtl and goals run apart as signoff-17b, not ended when recorded; no figure recorded
 
-Slack of route-2 to route-21h is the flow's own extraction at the slow corner; slack of
-signoff-1 to signoff-15 is the sign-off command's, and its hold figure is the worst over
+Slack of route-2 to route-22d is the flow's own extraction at the slow corner; slack of
+signoff-1 to signoff-17 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
 layer adjustments; detailed routing ended with no marker.
@@ -708,3 +762,5 @@ Records:
 * `Thirteenth whole sign-off run <signoff-13.rst>`_ (signoff-13, on route-20b)
 * `The outline as a 1.25:1 die at 62% <route-21.rst>`_ (route-21a to route-21h, signoff-14, and the sign-off checks on route-21d)
 * `Fifteenth whole sign-off run <signoff-15.rst>`_ (signoff-15, on route-21h)
+* `Every error event reported, and the trunk rule at vias <route-22.rst>`_ (route-22a to route-22d, signoff-16)
+* `Seventeenth whole sign-off run <signoff-17.rst>`_ (signoff-17, on route-22d)
