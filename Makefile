@@ -35,6 +35,9 @@ bench:
 
 # Rebuild everything to GDS and run the sign-off command and the project's own checks
 # Every check runs even after one fails, and the target fails if any did.
+# The sign-off command runs last and alone, on SIGNOFF_JOBS cores: at its
+# default parallelism it ran out of the machine's 47 GB of memory.
+SIGNOFF_JOBS ?= 2
 signoff:
 	$(MAKE) synth place layout-report cts route final eco gds views
 	@failed=0; \
@@ -43,7 +46,7 @@ signoff:
 	$(MAKE) reset-x || failed=1; \
 	$(MAKE) power POWER_NETLIST=build/layout/sestri_bf.v || failed=1; \
 	$(MAKE) equiv EQUIV_DEF=build/layout/7_eco.def || failed=1; \
-	signoff run signoff/sestri_bf.toml || failed=1; \
+	signoff run signoff/sestri_bf.toml -j $(SIGNOFF_JOBS) || failed=1; \
 	exit $$failed
 
 # Continuous integration, as far as the flow reaches

@@ -726,9 +726,18 @@ before the tree, and DRC is not counted before detailed routing.
      - n/a
      - n/a
      - stopped by the memory limit after 23 checks passed (parasitics, electrical and slack among them); ir, routing, drc, lvs, rtl and goals run apart as signoff-17b, not ended when recorded; no figure recorded
+   * - signoff-18
+     - 2
+     - whole sign-off of route-22d
+     - +0.050
+     - 0.0
+     - +0.168
+     - n/a
+     - 0
+     - SIGNOFF PASS: 29 passed (-j 2); IR drop 0.082%, LVS clean; every own check passes
 
 Slack of route-2 to route-22d is the flow's own extraction at the slow corner; slack of
-signoff-1 to signoff-17 is the sign-off command's, and its hold figure is the worst over
+signoff-1 to signoff-18 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
 layer adjustments; detailed routing ended with no marker.
@@ -764,3 +773,4 @@ Records:
 * `Fifteenth whole sign-off run <signoff-15.rst>`_ (signoff-15, on route-21h)
 * `Every error event reported, and the trunk rule at vias <route-22.rst>`_ (route-22a to route-22d, signoff-16)
 * `Seventeenth whole sign-off run <signoff-17.rst>`_ (signoff-17, on route-22d)
+* `Eighteenth whole sign-off run <signoff-18.rst>`_ (signoff-18, on route-22d)

@@ -10,24 +10,19 @@ is built at two lines (`NUM_LINES = 2`, see [runs/size.rst](runs/size.rst)).
 
 ![Routed layout of route-22d, Metal1 to Metal5](runs/route-22d.png)
 
-The design is **not signed off as a whole run on its current layout**.
-The RTL changed once after the freeze (below), so the layout was built
-again as route-22d (the layout that commit `d75e7e7` builds). The whole
-sign-off run on it, signoff-17 (`signoff run signoff/sestri_bf.toml
---record`, alone on the machine), passed 23 checks, slack, electrical and
-parasitics among them (setup +0.050 ns, hold +0.168 ns), and was then
-stopped by the machine's memory limit before ir, routing, drc, lvs, rtl and
-goals; a run of those six alone (signoff-17b) had not ended when this was
-written. No verdict SIGNOFF PASS has therefore been given on route-22d, and
-[signoff/pending](signoff/pending) lists that. The project's own checks,
+The design is **signed off**: signoff-18 (`signoff run
+signoff/sestri_bf.toml --record -j 2`, alone on the machine) gave SIGNOFF
+PASS in both modes, 29 checks passed, on route-22d, the layout that commit
+`d75e7e7` builds from the RTL of commit `5cdd708`. The project's own checks,
 which cover the targets that the sign-off command does not judge, all pass
-on route-22d, the clock trunk double rule included (1153 of 1153 trunk
-nets, via landings measured). The last whole SIGNOFF PASS is signoff-15 on
-route-21h, the layout of the RTL before the change. The runs are recorded
-in [runs/route-22.rst](runs/route-22.rst) and
-[runs/signoff-17.rst](runs/signoff-17.rst); the earlier work in
-[runs/signoff-15.rst](runs/signoff-15.rst), [runs/route-21.rst](runs/route-21.rst)
-and back to [runs/route-14.rst](runs/route-14.rst).
+on the same layout, the clock trunk double rule included (1153 of 1153
+trunk nets, via landings measured). Nothing is pending
+([signoff/pending](signoff/pending) is empty). The runs are recorded in
+[runs/route-22.rst](runs/route-22.rst) and
+[runs/signoff-18.rst](runs/signoff-18.rst); the earlier work in
+[runs/signoff-17.rst](runs/signoff-17.rst), [runs/signoff-15.rst](runs/signoff-15.rst),
+[runs/route-21.rst](runs/route-21.rst) and back to
+[runs/route-14.rst](runs/route-14.rst).
 
 **RTL freeze.** The RTL was frozen at commit `8e9a24a`, which the first
 whole sign-off run called for (setup on the apodization path), and changed
@@ -46,20 +41,20 @@ review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, slow corner, long-life set-up | 8.0 ns, slack >= 0 | +0.050 ns | signoff-17 (stopped before its end) |
-| Hold, functional and scan shift modes | slack >= 0 | +0.168 ns, worst corner (fast), both modes | signoff-17 |
-| Throughput | at most 25 cycles per line sample | 25.000 | signoff-17 bench |
+| Core clock setup, slow corner, long-life set-up | 8.0 ns, slack >= 0 | +0.050 ns | signoff-18 |
+| Hold, functional and scan shift modes | slack >= 0 | +0.168 ns, worst corner (fast), both modes | signoff-18 |
+| Throughput | at most 25 cycles per line sample | 25.000 | signoff-18 bench |
 | Latency, last row read to output | at most 9 cycles | 8 cycles (RTL assertion, every run) | bench |
-| Size | about 105,000 cells planned, ceiling 210,000 | 141,181 synthesized at two lines | route-22d synthesis, signoff-17 size check passed |
+| Size | about 105,000 cells planned, ceiling 210,000 | 141,181 synthesized at two lines | route-22d synthesis, signoff-18 size check passed |
 | Outline | 1.25:1 die at 62% starting utilization of the scan netlist and SRAMs | die 2963.52 x 2370.06 um (1.2504:1), 61.79% at the floorplan | route-22d floorplan check |
-| Data transition | 0.8 ns | met at every pin, corner and mode; worst 0.757 ns at the slow corner | signoff-17 |
-| Clock transition | 0.4 ns at every tree pin, each corner and mode (sign-off: 150 ps at register clock pins, typical corner) | own check met at every pin, worst 0.337 ns at the slow corner; sign-off clocks check passed | route-22d own check, signoff-17 |
+| Data transition | 0.8 ns | met at every pin, corner and mode; worst 0.757 ns at the slow corner | signoff-18 |
+| Clock transition | 0.4 ns at every tree pin, each corner and mode (sign-off: 150 ps at register clock pins, typical corner) | own check met at every pin, worst 0.337 ns at the slow corner; sign-off clocks check passed (worst 89 ps at the typical corner) | route-22d own check, signoff-18 |
 | Clock insertion delay and skew | 3.0 ns and 0.6 ns | clk 2.547 to 2.813 ns, skew 0.267 ns; adc_clk 2.638 to 2.827 ns, skew 0.189 ns; pclk 0.006 ns skew | route-22d own check |
 | Clock trunks on Metal4 and Metal5, double rule | every trunk net | met: 1153 of 1153 trunk nets wholly on Metal4 and Metal5 at double width and spacing, 10,174 via landings held to the spacing (pin-access via stacks the only exception) | route-22d own check |
 | Idle standard-cell power | at most 15% of full load | 6.47% (typical corner, extracted) | route-22d own check |
-| Static IR drop | at most 2% per rail | 0.075% on route-21h (signoff-15); not yet judged on route-22d | signoff-17b not ended |
-| DRC and LVS | clean | not yet judged on route-22d; route-21h 0 markers and LVS clean (signoff-15) (the kit's extra rules and density not run) | signoff-17b not ended |
-| Sign-off | SIGNOFF PASS in `func` and `shift` | not given on route-22d: signoff-17 stopped after 23 checks passed, and the other six ran apart (signoff-17b had not ended); last whole SIGNOFF PASS signoff-15 on route-21h | signoff-17, signoff-17b |
+| Static IR drop | at most 2% per rail | 0.071% on VDD, 0.082% on VSS (0.985 mV), static | signoff-18 |
+| DRC and LVS | clean | 0 markers over 590 rules, LVS clean (368,359 instances, 177,499 nets); the kit's extra rules and density not run, the SRAM a black box | signoff-18 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS, 29 checks passed | signoff-18 |
 
 Figures come from the runs named, each with its row in
 [runs/README.rst](runs/README.rst) and its record.
@@ -87,7 +82,8 @@ signoff` from a clean clone was last timed on the commit that signoff-13
 records (73 minutes). Run the sign-off command alone on the machine, and
 at reduced parallelism: with its default it ran out of memory on route-22d
 even alone (signoff-17), and beside other jobs before (signoff-14,
-signoff-16).
+signoff-16); at `-j 2` it took 2 hours 15 minutes and peaked near 29 GB of
+the machine's 47 (signoff-18). `make signoff` passes `-j 2`.
 
 `make signoff` rebuilds everything to GDS and runs the project's own checks
 (clock trunks, clock slew, insertion delay and skew, scan shift, four-state
@@ -125,8 +121,6 @@ The design is one level, so the flat timing of a hierarchy does not apply.
 
 ## Open items and known weaknesses
 
-* No whole sign-off run has ended on route-22d (see the status above and
-  [signoff/pending](signoff/pending)).
 * Clock trunk double rule: route-22d meets it after three plain repair
   rounds and one in cleared room at the routing stage, and two cleared
   rounds in the ECO stage's trunk session. The rounds converge in practice,
@@ -138,7 +132,7 @@ The design is one level, so the flat timing of a hierarchy does not apply.
 * The ECO stage's fifth session names one cell, moved so that the sign-off
   extraction reads its net whole; why that extraction split the net's wire
   is not understood, and another build can meet it on another net.
-* Setup margin at sign-off is 50 ps (signoff-17), on the apodization
+* Setup margin at sign-off is 50 ps (signoff-18), on the apodization
   weight from the sequencer's shadow register into a lane; the flow's
   extraction reads +0.172 ns.
 * The ECO stage adds several thousand hold buffers in its repair rounds at
@@ -150,7 +144,7 @@ The design is one level, so the flat timing of a hierarchy does not apply.
   density deck, run by hand on route-21g's GDS, breaks only minimum-density
   rules, which the chip's fill mends (integration notes).
 * Data slew at sign-off reads above the flow's full extraction on long
-  nets, so the ECO stage repairs to 0.68 ns; the worst pin of signoff-17 is
+  nets, so the ECO stage repairs to 0.68 ns; the worst pin of signoff-18 is
   at 0.757 ns, 43 ps under the limit.
 * Not exercised by the bench: an APB write to WINDOW_MISS in the same cycle
   as an increment (see [runs/verification.rst](runs/verification.rst)).
