@@ -73,9 +73,8 @@ supplies, no router DRC marker and slack that signoff/pending does not
 list, and proved equal to the RTL; the placed
 layout is held to legal placement and setup slack, to the floorplan and
 scan targets and to the sign-off command's early checks. `.ci/run` installs
-what it needs and calls it; on a clean clone of commit `e13a468` it passed
-in 27 minutes beside a layout run (route-21h's clone took 14.4 minutes
-alone). The ECO stage, the GDS and the whole sign-off run are left to
+what it needs and calls it; on a clean clone of commit `82626f6` it passed
+in 23 minutes alone on the machine, with an empty HOME. The ECO stage, the GDS and the whole sign-off run are left to
 `make signoff`. On route-22c the layout took about 50 minutes from the
 placed design (beside that clone), the own checks nine; a whole `make
 signoff` from a clean clone was last timed on the commit that signoff-13
