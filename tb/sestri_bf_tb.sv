@@ -1863,6 +1863,57 @@ module sestri_bf_tb;
 
 
 
+    // A write of 1 to ADC_FLUSH during the drain of a flushed transmit
+    // The flush sets the bit within a few clk cycles of adc_rst_n falling, and no later event sets it
+    // again, so a write of 1 that is served while the transmit still runs clears it for good. The fall
+    // of adc_rst_n is swept over the 25 clk cycles of a frame, so that in some cases the last frame and
+    // the drain are still running when the read after the write is served; that read then shows
+    // TX_ACTIVE at 1, and the write before it was served in the transmit too.
+    static task automatic test_flush_clear();
+      beam_config config_value = small_config(0, 23);
+      tx_record record;
+      int status;
+      int served_active = 0;
+      real delay;
+
+      write_config(config_value);
+      note("adc_rst_n swept over a frame in 8 ns steps, write of 1 to ADC_FLUSH 56 to 112 ns after it");
+      for (int step = 0; step < 25; step++) begin
+        string name;
+
+        delay = 56.0 + 8.0 * (step % 8);
+        name = $sformatf("flush at +%0d ns, ADC_FLUSH cleared %0.0f ns after it", 8 * step, delay);
+        start_transmit(name, 1'b1, record);
+        wait_words(record, 5 * num_lines, 20000.0);
+        #(8.0 * step + 1.3);
+        fork
+          pulse_adc_reset(677.0);
+          begin
+            #(delay);
+            reg_write(ADDR_STATUS, ADC_FLUSH);
+            read_status(status);
+            if ((status & TX_ACTIVE) != 0)
+              served_active++;
+            if ((status & 32'h1F) != 0)
+              fail($sformatf("%s: STATUS %03h after the write, sticky bits expected 00", name, status));
+          end
+        join
+        wait_done(record, 20000.0);
+        if (!record.aborted)
+          fail($sformatf("%s: transmit %0d ended without terminators", name, record.id));
+        repeat (300) @(posedge clk);
+        expect_status(0, name);
+      end
+      note($sformatf("%0d of 25 reads after the write showed TX_ACTIVE at 1", served_active));
+      if (served_active == 0)
+        fail("ADC_FLUSH clear: no write was served while TX_ACTIVE was 1");
+
+      note("a normal transmit after the flushes");
+      start_transmit("after the flushes", 1'b0, record);
+      wait_done(record, transmit_ns(record));
+      expect_status(0, "flush_clear");
+    endtask
+
     // Run selection
     static task automatic run();
       real period_ns = 8.0;
@@ -1934,7 +1985,9 @@ module sestri_bf_tb;
         "abort": begin
           test_abort();
           test_error_pair();
+          test_flush_clear();
         end
+        "flush_clear":     test_flush_clear();
         "crossing_resets": test_crossing_resets();
         "marker":          test_marker();
         default:           fail($sformatf("no run named %s", test_name));
