@@ -54,6 +54,7 @@ module bf_ingest (
   logic                  overflow_seen;
   logic                  overflow_event;
   logic                  flush_event;
+  logic                  flush_seen;
   logic                  tag_event;
   logic                  word_clk;
 
@@ -206,7 +207,9 @@ module bf_ingest (
 
   // Report every error event of the transmit, the first and any later one
   // The first event stops the ingest; the sequencer sends one set of terminator words and reports each
-  // event, including those after the first, until tx_active falls.
+  // event, including those after the first, until tx_active falls. Each report is one cycle long: the
+  // received ADC reset stays high for as long as adc_rst_n is low, so a flush is reported only in the
+  // first cycle of flush_event, and a write of 1 to clear the status bit after it holds.
   assign overflow_event = overflow_at_core != overflow_seen && !adc_in_reset && tx_active;
   assign flush_event = adc_in_reset && tx_active;
   assign tag_event = pop && running && !tag_good;
@@ -214,11 +217,13 @@ module bf_ingest (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       abort_sent     <= 1'b0;
+      flush_seen     <= 1'b0;
       abort_flush    <= 1'b0;
       abort_overflow <= 1'b0;
       abort_tag      <= 1'b0;
     end else begin
-      abort_flush    <= flush_event;
+      flush_seen     <= flush_event;
+      abort_flush    <= flush_event && !flush_seen;
       abort_overflow <= overflow_event;
       abort_tag      <= tag_event;
       if (!tx_active) begin
