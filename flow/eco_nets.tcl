@@ -1,8 +1,9 @@
 # ECO stage, last nets routed again
 
 # The stage's layout from flow/eco_restore.tcl is changed in place: nets that
-# go far round are routed again, and the named cells are moved so that their
-# nets get new wire. The views are written again from the result.
+# go far round are routed again, and any cells that ECO_MOVES names are moved
+# so that their nets get new wire. The views are written again from the
+# result.
 set ::clock_tree_built 1
 set design_source build/layout/7_eco.def
 source flow/load.tcl
@@ -16,13 +17,12 @@ proc report_slack {label} {
 }
 
 # Cells to move, with the reason
-# route-22c: the router joins the five pins of this lane net in a tree that
-# the sign-off extraction reads as two parts (pins A of _08655_ and _08650_
-# and B of _08652_ cut off from C of _09639_), while the flow's extraction
-# and the layout join them. Moved four sites, the cell's nets get a tree
-# that both read whole.
-set moves {
-  {g_line\[0\].g_lane\[1\].u_rotation_lane._09639_} 4
+# A layout whose sign-off extraction reads a net in parts names the cells to
+# move in a file of its own, given as ECO_MOVES; each entry is a cell and the
+# number of sites to move it. The present layout needs none.
+set moves {}
+if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) ne ""} {
+  source $::env(ECO_MOVES)
 }
 
 # Find the nets over the slew limit whose wire goes far round
