@@ -107,8 +107,14 @@ set drc_file $layout_dir/5_route_drc.rpt
 detailed_route -output_drc $drc_file -verbose 1
 
 # Route the trunk nets that miss the double rule again
-trunk_repair 3 "Trunk repair" $drc_file
-set trunks_off_rule [trunk_clear_repair 4 "Trunk repair in cleared room" $drc_file]
+# The nets still off the rule after the plain rounds are left to the ECO
+# stage's trunk session, which routes them again in cleared room after the
+# timing repair, whose routes move trunk wire anyway. At this stage, on
+# route-23a, three cleared-room rounds took 54 minutes for one trunk net and
+# left four Metal5 shorts over the west edge of a line buffer's SRAM, between
+# the ends of its VDD and VSS straps (6 and 15 um inside the macro); two
+# further router calls on that layout did not clear them.
+set trunks_off_rule [trunk_repair 3 "Trunk repair" $drc_file]
 report_line $report "Detailed route: $trunks_off_rule trunk nets miss the double rule after the trunk repair"
 
 # Count what the router left
