@@ -50,7 +50,8 @@ report_slack "after the rounds"
 # in a session of its own from the written layout, route-17b's fell to 5 and
 # then 4 (a third round gained none in over ten minutes); the same repair at
 # the end of the rounds' session left 7 and then 8. The nets still off the
-# rule are then routed again in cleared room, as at the routing stage.
+# rule, those that the routing stage's plain rounds left among them, are
+# then routed again in cleared room.
 trunk_repair 2 "ECO trunk repair" $layout_dir/7_eco_drc.rpt flow_route_nets_first_spread
 trunk_clear_repair 4 "ECO trunk repair in cleared room" $layout_dir/7_eco_drc.rpt
 

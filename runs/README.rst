@@ -735,8 +735,26 @@ before the tree, and DRC is not counted before detailed routing.
      - n/a
      - 0
      - SIGNOFF PASS: 29 passed (-j 2); IR drop 0.082%, LVS clean; every own check passes
+   * - route-23a
+     - 2
+     - routing stage, failed
+     - n/a
+     - n/a
+     - n/a
+     - 9,764
+     - 4
+     - RTL with one ADC flush report per fall of adc_rst_n; three cleared-room trunk rounds left 4 Metal5 shorts, extraction refused the layout
+   * - route-23b
+     - 2
+     - ECO and GDS
+     - +0.188
+     - 0.0
+     - +0.154
+     - 9,764
+     - 0
+     - routing stage leaves trunk nets off the rule to the ECO stage; every own check passes
 
-Slack of route-2 to route-22d is the flow's own extraction at the slow corner; slack of
+Slack of route-2 to route-23b is the flow's own extraction at the slow corner; slack of
 signoff-1 to signoff-18 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
@@ -774,3 +792,4 @@ Records:
 * `Every error event reported, and the trunk rule at vias <route-22.rst>`_ (route-22a to route-22d, signoff-16)
 * `Seventeenth whole sign-off run <signoff-17.rst>`_ (signoff-17, on route-22d)
 * `Eighteenth whole sign-off run <signoff-18.rst>`_ (signoff-18, on route-22d)
+* `One ADC flush report per fall of adc_rst_n <route-23.rst>`_ (route-23a and route-23b)

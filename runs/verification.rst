@@ -27,6 +27,11 @@ The sign-off command's function checks were run on the RTL with
        ``9dc3636``)
      - pass; lines 99.2%, branches 98.2%; mutants 93.3% (control 100%),
        2 survivors
+   * - bench, coverage and mutants after the flush-report change (commit
+       ``afe3496``)
+     - pass; lines 99.2%, branches 98.2%; mutants 96.7% (control 100%),
+       1 survivor (the gather's ``step_index[4]``, below); the abort run's
+       new ADC_FLUSH clear sweep fails on the RTL before that commit
 
 Random start state
 ------------------
