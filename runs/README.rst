@@ -753,9 +753,18 @@ before the tree, and DRC is not counted before detailed routing.
      - 9,764
      - 0
      - routing stage leaves trunk nets off the rule to the ECO stage; every own check passes
+   * - signoff-19
+     - 2
+     - whole sign-off of route-23b
+     - +0.157
+     - 0.0
+     - +0.156
+     - n/a
+     - n/a
+     - no verdict when recorded; every check that had ended passed
 
 Slack of route-2 to route-23b is the flow's own extraction at the slow corner; slack of
-signoff-1 to signoff-18 is the sign-off command's, and its hold figure is the worst over
+signoff-1 to signoff-19 is the sign-off command's, and its hold figure is the worst over
 both modes (signoff-1: functional hold at the fast corner +0.039 ns). The global
 routing overflow of route-2 counts tracks over the reduced capacity of the
 layer adjustments; detailed routing ended with no marker.
@@ -793,3 +802,4 @@ Records:
 * `Seventeenth whole sign-off run <signoff-17.rst>`_ (signoff-17, on route-22d)
 * `Eighteenth whole sign-off run <signoff-18.rst>`_ (signoff-18, on route-22d)
 * `One ADC flush report per fall of adc_rst_n <route-23.rst>`_ (route-23a and route-23b)
+* `Nineteenth whole sign-off run <signoff-19.rst>`_ (signoff-19, on route-23b)
