@@ -10,8 +10,8 @@ machine's memory in use peaked near 28 GB of 47, read every 30 s.
 Lines of the report when recorded
 ---------------------------------
 
-The run had not given its verdict when this record was written. Every check
-that had ended had passed::
+The run had not given its verdict when this record was written; mutants and
+goals were still running. Every check that had ended had passed::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -36,6 +36,12 @@ that had ended had passed::
     PASS  rtl          7 of 7 items passed, 7788 s
     PASS  coverage     3 of 3 items passed, 8241 s
     PASS  ir           2 of 2 items passed, 9074 s
+    PASS  exceptions   3 of 3 items passed, 9337 s
+    PASS  constrained  19 of 19 items passed, 9338 s
+    PASS  clocks       22 of 22 items passed, 9338 s
+    PASS  sdc          24 of 24 items passed, 9338 s
+    PASS  routing      6 of 6 items passed, 10128 s
+    PASS  gatesim      24 of 24 items passed, 10341 s
 
 From the tool reports of the ended slack and electrical checks (the items'
 own texts are written with the verdict)::
