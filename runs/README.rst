@@ -761,7 +761,7 @@ before the tree, and DRC is not counted before detailed routing.
      - +0.156
      - n/a
      - n/a
-     - no verdict when recorded; every check that had ended passed (27); mutants and goals still running
+     - SIGNOFF PASS: 29 passed (-j 2); every own check passes
 
 Slack of route-2 to route-23b is the flow's own extraction at the slow corner; slack of
 signoff-1 to signoff-19 is the sign-off command's, and its hold figure is the worst over

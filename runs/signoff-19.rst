@@ -7,11 +7,14 @@ in both modes, on route-23b (the layout that commit ``048ec41`` builds from
 the RTL of commit ``afe3496``), alone on the machine, from 23:52. The
 machine's memory in use peaked near 28 GB of 47, read every 30 s.
 
-Lines of the report when recorded
----------------------------------
+Lines of the report
+-------------------
 
-The run had not given its verdict when this record was written; mutants and
-goals were still running. Every check that had ended had passed::
+It ended with the verdict::
+
+    SIGNOFF PASS sestri_bf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+after 10,963 s (3 hours 3 minutes). The checks::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -42,6 +45,11 @@ goals were still running. Every check that had ended had passed::
     PASS  sdc          24 of 24 items passed, 9338 s
     PASS  routing      6 of 6 items passed, 10128 s
     PASS  gatesim      24 of 24 items passed, 10341 s
+    PASS  mutants      2 of 2 items passed, 10963 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
 
 From the tool reports of the ended slack and electrical checks (the items'
 own texts are written with the verdict)::

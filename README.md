@@ -10,17 +10,14 @@ is built at two lines (`NUM_LINES = 2`, see [runs/size.rst](runs/size.rst)).
 
 ![Routed layout of route-23b, Metal1 to Metal5](runs/route-23b.png)
 
-The RTL of commit `afe3496` is laid out as route-23b, the layout that
-commit `048ec41` builds. Its whole sign-off run, signoff-19 (`signoff run
-signoff/sestri_bf.toml --record -j 2`, alone on the machine), had passed
-every check that had ended and failed none when this was written, with
-setup +0.157 ns and hold +0.156 ns (see the targets); its verdict is not
-recorded here, so route-23b is **not yet signed off**, and
-[signoff/pending](signoff/pending) lists the whole run. The last SIGNOFF
-PASS is signoff-18, on route-22d, the layout of the RTL before `afe3496`.
-The project's own checks, which cover the targets that the sign-off command
-does not judge, all pass on route-23b, the clock trunk double rule included
-(1181 of 1181 trunk nets, via landings measured). The runs are recorded in
+The design is **signed off**: signoff-19 (`signoff run
+signoff/sestri_bf.toml --record -j 2`, alone on the machine) gave SIGNOFF
+PASS in both modes, 29 checks passed, on route-23b, the layout that commit
+`048ec41` builds from the RTL of commit `afe3496`. The project's own
+checks, which cover the targets that the sign-off command does not judge,
+all pass on the same layout, the clock trunk double rule included (1181 of
+1181 trunk nets, via landings measured). Nothing is pending
+([signoff/pending](signoff/pending) is empty). The runs are recorded in
 [runs/route-23.rst](runs/route-23.rst) and
 [runs/signoff-19.rst](runs/signoff-19.rst); the earlier work in
 [runs/signoff-18.rst](runs/signoff-18.rst),
@@ -51,13 +48,13 @@ review or a failing test.
 | Size | about 105,000 cells planned, ceiling 210,000 | 141,016 synthesized at two lines | route-23b synthesis, signoff-19 size check passed |
 | Outline | 1.25:1 die at 62% starting utilization of the scan netlist and SRAMs | die 2963.52 x 2370.06 um (1.2504:1), 61.82% at the floorplan | route-23b floorplan check |
 | Data transition | 0.8 ns | met at every pin, corner and mode; worst 0.796 ns at the slow corner | signoff-19 (electrical check passed) |
-| Clock transition | 0.4 ns at every tree pin, each corner and mode (sign-off: 150 ps at register clock pins, typical corner) | own check met at every pin, worst 0.302 ns at the slow corner; sign-off clocks check not ended when recorded | route-23b own check |
+| Clock transition | 0.4 ns at every tree pin, each corner and mode (sign-off: 150 ps at register clock pins, typical corner) | own check met at every pin, worst 0.302 ns at the slow corner; sign-off clocks check passed | route-23b own check, signoff-19 |
 | Clock insertion delay and skew | 3.0 ns and 0.6 ns | clk 2.550 to 2.829 ns, skew 0.279 ns; adc_clk 2.011 to 2.089 ns, skew 0.078 ns; pclk 0.021 ns skew | route-23b own check |
 | Clock trunks on Metal4 and Metal5, double rule | every trunk net | met: 1181 of 1181 trunk nets wholly on Metal4 and Metal5 at double width and spacing, 9,594 via landings held to the spacing (pin-access via stacks the only exception) | route-23b own check |
 | Idle standard-cell power | at most 15% of full load | 5.65% (typical corner, extracted) | route-23b own check |
 | Static IR drop | at most 2% per rail | ir check passed, static | signoff-19 |
 | DRC and LVS | clean | drc and lvs checks passed; the kit's extra rules and density not run, the SRAM a black box | signoff-19 |
-| Sign-off | SIGNOFF PASS in `func` and `shift` | not recorded: signoff-19 had passed every check that had ended; last SIGNOFF PASS signoff-18 on route-22d | signoff-19 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS, 29 checks passed | signoff-19 |
 
 Figures come from the runs named, each with its row in
 [runs/README.rst](runs/README.rst) and its record.
