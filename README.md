@@ -73,10 +73,9 @@ supplies, no router DRC marker and slack that signoff/pending does not
 list, and proved equal to the RTL; the placed
 layout is held to legal placement and setup slack, to the floorplan and
 scan targets and to the sign-off command's early checks. `.ci/run` installs
-what it needs and calls it; on a clean clone of commit `82626f6` it passed
-in 23 minutes alone on the machine, with an empty HOME; it was not timed
-on a clean clone of the present commit, whose flow checks (floorplan, stage
-checks, early checks, routed equivalence) passed on route-23b's build. The
+what it needs and calls it; on a clean clone of commit `27a1da6` it passed
+in 25 minutes alone on the machine, with an empty HOME, and its routing
+stage wrote a layout byte for byte equal to route-23b's. The
 ECO stage, the GDS and the whole sign-off run are left to `make signoff`.
 On route-23b the routing stage took 6 minutes and the ECO stage 28, the
 own checks nine; a whole `make
@@ -85,7 +84,8 @@ records (73 minutes). Run the sign-off command alone on the machine, and
 at reduced parallelism: with its default it ran out of memory on route-22d
 even alone (signoff-17), and beside other jobs before (signoff-14,
 signoff-16); at `-j 2` it took 2 hours 15 minutes and peaked near 29 GB of
-the machine's 47 (signoff-18). `make signoff` passes `-j 2`.
+the machine's 47 (signoff-18), and 3 hours 3 minutes at about 28 GB on
+route-23b (signoff-19). `make signoff` passes `-j 2`.
 
 `make signoff` rebuilds everything to GDS and runs the project's own checks
 (clock trunks, clock slew, insertion delay and skew, scan shift, four-state
